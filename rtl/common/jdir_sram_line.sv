@@ -1,0 +1,23 @@
+// ============================================================================
+// jdir_sram_line.sv : line store, one way
+// ============================================================================
+
+module jdir_sram_line (
+  input  logic        clk,
+  input  logic        enable,
+  input  logic        write,
+  input  logic [7:0]  set,
+  input  logic [63:0] write_data,
+  output logic [63:0] read_data
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (set),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,23 @@
+// ============================================================================
+// jdir_sram_region.sv : region store row, two ways of one set
+// ============================================================================
+
+module jdir_sram_region (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write,
+  input  logic [7:0]   set,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write),
+    .addr_in (set),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule
