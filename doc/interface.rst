@@ -308,6 +308,19 @@ An ``ACK`` racing a new request from the same chiplet      Independent classes, 
 Configuration packet in mid-traffic                        Takes effect when accepted. Order with lookups is free
 =========================================================  =================================================================
 
+3.6 Latency and rate
+--------------------
+
+A request sampled at the rising edge t of ``clk`` whose lookup finds no
+collision and needs no invalidation is answered by a flit that the chiplet
+samples at edge t + 10, provided that the egress port holds a credit and no
+other flit competes for it. A ``WRITE`` that needs invalidations sends its
+first ``INVALIDATE`` at the same time. Each sub-bank looks up one request a
+cycle while nothing is written. Every row write (an update, a split or merge
+row, the reset sweep) takes the stores of its sub-bank for one cycle, in which
+the sub-bank looks up nothing, so it takes 1/(1+u) lookups a cycle when u rows
+are written a lookup.
+
 4 Partition channels
 ====================
 
@@ -339,19 +352,6 @@ sends an ``INVALIDATE`` to each target, and counts the acknowledgments. When
 the last arrives it sends the grant, if bit 86 is set, and releases the
 in-flight entry as for a response. Without a grant (a victim), it releases the
 entry when the last acknowledgment arrives.
-
-3.6 Latency and rate
---------------------
-
-A request sampled at the rising edge t of ``clk`` whose lookup finds no
-collision and needs no invalidation is answered by a flit that the chiplet
-samples at edge t + 10, provided that the egress port holds a credit and no
-other flit competes for it. A ``WRITE`` that needs invalidations sends its
-first ``INVALIDATE`` at the same time. Each sub-bank looks up one request a
-cycle while nothing is written. Every row write (an update, a split or merge
-row, the reset sweep) takes the stores of its sub-bank for one cycle, in which
-the sub-bank looks up nothing, so it takes 1/(1+u) lookups a cycle when u rows
-are written a lookup.
 
 5 Registers
 ===========

@@ -1,0 +1,908 @@
+.. ===========================================================================
+.. specification.rst : Jacobsite-DIR architecture and implementation plan
+.. ===========================================================================
+
+=============================
+Jacobsite-DIR specification
+=============================
+
+Jacobsite-DIR is the home coherence directory on the I/O die of a
+multi-chiplet server processor. It tracks which of 8 compute chiplets hold
+each 64-byte line of a 48-bit physical address space, and grants read and
+write permission by invalidation. It moves no data. The die carries two
+copies of the block. The directory keeps one entry for each 1 KB region (16
+lines) and splits a region into line entries when a chiplet writes a region
+that others share. The block is built for ASAP7 at 1.1 GHz and holds about
+310,000 cells and 34 SRAMs.
+
+What is seen at the ports and registers (port lists, flit formats, request
+outcomes, collisions, configuration registers, the test register and the
+reset behaviour at the pins) is given in the Jacobsite-DIR interface and is
+not repeated here.
+
+Figures without a mark are derived here from the ASAP7 Liberty and LEF files
+or from other figures of this document. A figure marked as an estimate has
+not been produced by a run yet. Every figure that rests on the fakeram SRAM
+Liberty is an estimate, because those files are typical-only.
+
+
+1 Design
+========
+
+1.1 Levels
+----------
+
+The block is built in two levels. The partition is one directory bank,
+hardened once and placed four times. The top holds the flit channels,
+hashing, the crossbar, invalidation fan-out, the outstanding table, the test
+register, clock control and the pass-through flops. The levels are listed in
+the following table. The cell counts are estimates and are replaced by the
+first synthesis of each level.
+
+===========  ==============  ==============================================  ===================  =====
+Level        Module          Instances                                       Own cells            SRAMs
+===========  ==============  ==============================================  ===================  =====
+partition    ``jdir_bank``   ``u_bank0`` (NW), ``u_bank1`` (NE),             70,000 (estimate)    8
+                             ``u_bank2`` (SW, MX), ``u_bank3`` (SE, MX)
+top          ``jdir_top``    1                                               31,000 (estimate)    2
+block                                                                        311,000 (estimate)   34
+===========  ==============  ==============================================  ===================  =====
+
+1.2 Sizing parameter
+--------------------
+
+The number of sub-banks in a partition is ``jdir_pkg::SUBBANKS``. It is
+planned at 2 and accepted at 1 or 2. At 2 the block has 8 sub-banks and
+takes 8 lookups a cycle, and at 1 it has 4 and takes 4. The parameter is set
+in the package only and is never overridden at an instance, because a
+hardened partition is instantiated without parameter overrides. A bank takes
+its index from the tie-off port ``bank_id`` and never from a parameter. The
+global sub-bank index is given in the Jacobsite-DIR interface, section 1.2.
+
+
+2 Units
+=======
+
+2.1 Top
+-------
+
+The units of ``jdir_top`` are listed in the following table.
+
+==============================  ========  =============================================================
+Unit                            Copies    Function
+==============================  ========  =============================================================
+``jdir_rx_port``                8         Ingress flit register, request and acknowledgment buffers, a queue for each sub-bank, decode
+``jdir_hash``                   1         Region address (bits 47:10) to global sub-bank index by XOR fold
+``jdir_request_crossbar``       1         Matches the ports' sub-bank queues to the sub-banks, one request a sub-bank a cycle
+``jdir_response_arbiter``       8         Chooses among responses, invalidations and configuration replies for one egress port
+``jdir_invalidation_fanout``    1         Turns a target vector into ``INVALIDATE`` flits and counts acknowledgments
+``jdir_outstanding_table``      1         256 entries, records in two 1R1W SRAMs, acknowledgment counts in flops
+``jdir_tx_port``                8         Egress flit register and credit counter
+``jdir_config``                 1         Configuration packets, counters, error injection
+``jdir_test_register``          1         The block's segment of the chip test register, on ``tck``
+``jdir_clock_control``          1         Group clock multiplexers and the shift stagger chain
+``jdir_pass_through``           1         1,088 flops on ``clk`` at the center of the spine
+``jdir_reset_sync``             1         ``rst_n`` synchronizer and distribution register
+==============================  ========  =============================================================
+
+2.2 Partition and sub-bank
+--------------------------
+
+A partition contains ``SUBBANKS`` copies of ``jdir_subbank`` and the
+registers on its ports. The units of a sub-bank are listed in the following
+table.
+
+==============================  =============================================================
+Unit                            Function
+==============================  =============================================================
+``jdir_lookup_pipe``            Stages 5 to 9, one operation issued a cycle, row writes and bypass
+``jdir_inflight_table``         16 entries, check and allocate in one cycle, waiting chains, replay
+``jdir_split_merge``            Splits a region into line entries, merges them back, walks split victims
+``jdir_plru``                   Pseudo-LRU flops, 3 bits a region set and 1 bit a line set
+``jdir_ecc_encode``             SEC-DED (64,57) check bits of every written entry
+``jdir_ecc_decode``             Syndrome, single-error correction and double-error flag of every read entry
+==============================  =============================================================
+
+SRAMs, clock gates, clock multiplexers, lockup latches, delay cells and
+synchronizers are instantiated only through the wrappers ``jdir_sram_*``,
+``jdir_clock_gate``, ``jdir_clock_mux``, ``jdir_lockup_latch``,
+``jdir_clock_delay`` and ``jdir_sync``.
+
+
+3 Pipeline
+==========
+
+3.1 Stages
+----------
+
+A request passes ten register stages from the ingress pin to the egress pin.
+Cycle n of the following table ends at the rising edge t + n - 1 of ``clk``,
+where its result is registered. The ingress register samples the flit at
+edge t, and the chiplet samples the response at edge t + 10. This is the
+latency of the Jacobsite-DIR interface, section 3.6, for a request that meets
+no collision, no full buffer and no other flit for its egress port.
+
+=====  =========  ===========  ==============================================================
+Cycle  Edge       Level        Work in the cycle, register at its end
+=====  =========  ===========  ==============================================================
+1      t          top          ``rxN_flit`` ingress register
+2      t + 1      top          Decode and hash, sub-bank queue (bypassed when empty)
+3      t + 2      top          Crossbar arbitration, spine request register
+4      t + 3      partition    Partition input register
+5      t + 4      sub-bank     In-flight check and allocate, operation select, SRAM address and enable
+6      t + 5      sub-bank     SRAM read, read data register
+7      t + 6      sub-bank     ECC correction, tag and lock compare
+8      t + 7      sub-bank     State decision, new row, response or invalidation request (partition output register)
+9      t + 8      both         Row write into the SRAMs, egress arbitration or outstanding-table allocation
+10     t + 9      top          ``txN_flit`` egress register
+--     t + 10     chiplet      Response sampled by the chiplet
+=====  =========  ===========  ==============================================================
+
+The SRAM read in cycle 6 rests on the fakeram Liberty, which gives 218 ps
+from clock to read data and 50 ps of input setup at a typical corner. The
+remaining 690 ps of the 909 ps period are an estimate at SS until a slow
+corner model of the macros exists.
+
+A ``WRITE`` that needs invalidations leaves cycle 8 as an invalidation
+request. The outstanding table is allocated in cycle 9, and the first
+``INVALIDATE`` is sampled by its chiplet at edge t + 10 as a response would
+be. The grant follows the last acknowledgment.
+
+3.2 Store port and lookup rate
+------------------------------
+
+The region and line SRAMs are single-port, and every lookup presents its
+sets to all four SRAMs of its sub-bank in cycle 5. A row write uses the port
+in cycle 9 of its operation, and in that cycle the sub-bank issues nothing. One write cycle can
+write a region row and a line entry together, because they are in different
+SRAMs. The reset sweep takes the port for 256 cycles.
+
+A sub-bank therefore takes one lookup a cycle while nothing is written. When
+u is the number of port cycles per request lookup that are not request
+lookups, it takes 1/(1+u) lookups a cycle. For ordinary requests u is the
+number of row-write cycles per lookup. Each operation of the split/merge
+engine also takes a read cycle at stage 5, so a split or merge adds its read
+cycles to u as well as its writes. The rate for some values of u is given in
+the following table. The block figures are for 8 sub-banks.
+
+=====  ======================  ==========================  ===========================
+u      Lookups a cycle         Lookups per 1,000 cycles,   Lookups per 1,000 cycles,
+                               one sub-bank                block at 2 sub-banks
+=====  ======================  ==========================  ===========================
+0      1.000                   1,000                       8,000
+0.3    0.769                   769                         6,154
+0.5    0.667                   667                         5,333
+1      0.500                   500                         4,000
+=====  ======================  ==========================  ===========================
+
+The requests that take port cycles besides their own lookup are listed in
+the following table. Ordinary mixed traffic has u between 0.3 and 1.
+
+==============================================================  ==================================================
+Request                                                         Port cycles besides the lookup
+==============================================================  ==================================================
+``READ`` whose requester and line are already recorded           0
+``IOREAD``, ``EVICT`` of a shared region                        0
+``READ`` that adds a sharer or a present line                   1 (region row)
+``READ`` or ``WRITE`` region miss                               1 (region row), and the victim's invalidation
+``WRITE`` that takes a region from its other holders            1 (region row)
+``READ``, ``WRITE`` or ``EVICT`` that changes a line entry      1 (line entry, with the region row in the same cycle)
+``WRITE`` that splits a region                                  1 (region row), and the split job
+==============================================================  ==================================================
+
+The split/merge engine issues its own operations, listed in the following
+table with their port cycles. A split installs the line entry of every
+present line, the written line included. A merge checks every present line,
+deletes the entries it found and rewrites the region. A split victim deletes
+every present line and sends one region invalidation.
+
+==============================  ===========  ==============================================
+Engine operation                Port cycles  Use
+==============================  ===========  ==============================================
+Install one line entry          2            Split
+Check one line entry            1            Merge
+Delete one line entry           1 or 2       Merge, split victim (the write only if found)
+Rewrite the region entry        2            Merge
+Region invalidation             1            Split victim
+==============================  ===========  ==============================================
+
+An install that finds every way of its line set locked is issued again later
+and takes its cycles again.
+
+3.3 Row-write bypass
+--------------------
+
+A lookup addresses its row in cycle 5 and can write it in cycle 9, so up to three
+older row writes of the same sub-bank can land between its read and its own
+write. A lookup therefore compares its region set and line set with every
+row that is written while it is in stages 6, 7 and 8, and uses the written
+row in place of the one it read. A row written while the lookup is in the
+SRAM (stage 6) is taken as stored and decoded with it. A row written while it
+is in stage 7 or 8 is taken as corrected entries. A way that an older
+operation writes is never chosen as a victim by a younger one in the same
+window. This bypass covers both ways of a region row, so the way that a
+write does not change is always written back current.
+
+
+4 Memories and entries
+======================
+
+4.1 Macros
+----------
+
+The 34 SRAMs are ASAP7 fakeram macros, listed in the following table. The
+sizes are those of the macros' LEF files. The shipped simulation models OR
+each write into the old word and the shipped register-file model has the
+wrong ports, so the project keeps its own models of all three macros and
+names them at both levels.
+
+==========================  ======================  ============  =====  ===============  ==========
+Role                        Macro                   Per sub-bank  Total  Size (um)        Area (um2)
+==========================  ======================  ============  =====  ===============  ==========
+Region store, 2 ways a row  ``fakeram_256x128``     2             16     16.72 x 84.00    1,404.5
+Line store, 1 way a macro   ``fakeram_256x64``      2             16     16.72 x 42.00    702.2
+Outstanding table (top)     ``fakeregfile_128x64``  --            2      8.36 x 33.60     280.9
+==========================  ======================  ============  =====  ===============  ==========
+
+A partition at 2 sub-banks holds 4 x 1,404.5 + 4 x 702.2 = 8,427 um2 of
+SRAM, which section 9 rounds to 8,430 um2.
+
+4.2 Entry formats
+-----------------
+
+Every entry is a 64-bit word with 57 data bits and 7 check bits. The region
+store has 256 sets of 4 ways. Region SRAM m (0 or 1) holds ways 2m in bits
+63:0 and 2m + 1 in bits 127:64 of a row, so a lookup reads all four ways of
+its set in one cycle. The line store has 256 sets of 2 ways, and line SRAM m
+holds way m. The fields of a region entry are given in the following table.
+
+=======  ===========  =====  ==============================================
+Bits     Field        Width  Contents
+=======  ===========  =====  ==============================================
+63:57    check        7      SEC-DED check bits
+56:27    tag          30     Address bits 47:18
+26:24    state        3      0 invalid, 1 shared, 2 exclusive, 3 split
+23:16    sharers      8      One bit a chiplet
+15:0     present      16     One bit a line of the region
+=======  ===========  =====  ==============================================
+
+The fields of a line entry are given in the following table.
+
+=======  ===========  =====  ==============================================
+Bits     Field        Width  Contents
+=======  ===========  =====  ==============================================
+63:57    check        7      SEC-DED check bits
+56:45    spare        12     Zero
+44:11    tag          34     Address bits 47:14
+10:8     state        3      0 invalid, 1 shared, 2 exclusive
+7:0      sharers      8      One bit a chiplet
+=======  ===========  =====  ==============================================
+
+The region set is address bits 17:10 and the line set is bits 13:6, so the
+16 lines of a region fall in 16 different line sets.
+
+4.3 Error correction
+--------------------
+
+The code is SEC-DED (64,57). Bits 62:57 are Hamming check bits and bit 63 is
+the overall parity, and data bit i sits at the i-th Hamming position that is
+not a power of two. The all-zero word is then the codeword of an invalid
+entry, and the reset sweep writes zero words.
+
+Because the macros have no write mask, a write of one way also rewrites the
+other way of its row. That way is written back as it was read, corrected if
+its syndrome showed a single error. If it showed a double error it is written
+back with its stored bits unchanged, so that the error stays detected. A way
+with a double error matches no request and is never a victim (section 5.4).
+The counters, the ``ERROR`` response and error injection are described in the
+Jacobsite-DIR interface, sections 5.2 and 5.3.
+
+4.4 Outstanding table
+---------------------
+
+The outstanding table keeps one record for each invalidation request that
+waits for acknowledgments. It has 256 entries, with even indices in one
+register-file macro and odd indices in the other, so it takes two
+allocations and two completions a cycle. Acknowledgment counts are in flops.
+Each in-flight entry has at most one outstanding record, so at most
+8 x 16 = 128 records are in use at 2 sub-banks and the table is never full.
+
+
+5 Ordering and the in-flight table
+==================================
+
+5.1 Check and allocate
+----------------------
+
+Every sub-bank has a 16-entry in-flight table. In cycle 5 a new request is
+compared with every entry by region address (bits 47:10) and, in the same
+cycle, allocated an entry. The compare sees an entry allocated in the
+previous cycle, so two requests to one region issued back to back are
+ordered. A new request whose region is chosen as a victim in that same
+cycle waits one cycle, and then finds the victim's entry.
+
+At one lookup a cycle without invalidations an entry lives from cycle 5 until
+the release that follows its egress register, about 8 cycles, so about 8
+entries are busy. The other entries hold waiting requests, requests that wait
+for acknowledgments and victims.
+
+5.2 Waiting and replay
+----------------------
+
+A request that matches a live entry takes an entry of its own, joins the
+region's chain behind the last matching entry and issues no lookup. When the
+entry it waits for is freed, it is replayed through stage 5, so the requests
+to one region are looked up in the order in which they arrived. Stage 5
+chooses in this order: an operation of the split/merge engine, a replayed or
+retried request, then a new request.
+
+A lookup that cannot finish in stage 8 is retried. This happens when every
+way of its set is locked, when no entry is free for its victim, or when its
+outcome needs the split/merge engine while the engine is busy. The request
+keeps its entry and is issued again after an entry of the sub-bank is freed
+or the engine goes idle, counting such events of the previous cycle too.
+
+5.3 Holding to egress
+---------------------
+
+An entry is held until the top releases it through ``cmp_release``, which
+happens in the cycle after its response has left the egress register, or
+after the last acknowledgment for an invalidation request without a grant.
+A later invalidation of the same line therefore cannot overtake a grant that
+waits for egress credits.
+
+5.4 Victims
+-----------
+
+A region miss in a full set evicts the pseudo-LRU way among the ways that are
+not locked. A way is locked in any of these cases:
+
+- its region has an uncompleted request in the in-flight table, including a
+  request past stage 7 that waits for acknowledgments or for its egress port
+- it holds a double error
+- an older operation writes it within the bypass window of section 3.3
+
+If every way is locked, the miss is retried as in section 5.2. The victim
+region enters the in-flight table in an evicting state in the cycle it is
+chosen, and requests in stages 6 and 7 whose region matches it are replayed.
+It stays until its last acknowledgment, or is freed at once if it had no
+sharers. Its sharers get a region ``INVALIDATE`` with its present lines. A
+split victim is handed to the split/merge engine, which deletes its line
+entries, collects their holders and sends one region invalidation.
+
+A line miss in a full line set evicts a line entry by the same rules. A line
+entry is locked while its region is in the in-flight table, and while it
+holds a double error. Its holders are invalidated for that line, and the
+region entry that owned it keeps its present bit, which then marks a line
+that is held by no chiplet.
+
+5.5 Reserved entry
+------------------
+
+One of the 16 entries is kept for evictions, region and line alike. A new
+request is allocated only while at least two entries are free, so requests
+and merges never take the last one. A victim takes any free entry. A miss
+whose victim finds no entry free is retried. Without the reserve, 16 misses
+could hold every entry while each waits for an entry for its victim.
+
+5.6 Split and merge
+-------------------
+
+A ``WRITE`` to a shared region with other sharers writes the region as split
+and starts a split job in the engine. The request holds its region's entry
+until the engine has installed the last line entry, as well as until its
+grant has left. The engine runs one job at a time and issues every line
+install, check, delete and region rewrite through stage 5 like a lookup. Each
+is a fresh read-modify-write with the same bypass as a request, so the other
+way of a region row is current when it is written.
+
+A merge is started by the request that can leave every line entry of a split
+region shared: a ``READ`` that takes a line from its exclusive owner, or an
+``EVICT`` by the exclusive owner of a line while other lines stay present. The
+merge runs under that request's entry, which is freed only when both the
+response has left and the merge has written its last row, so no request to
+the region can come between. The engine reads the line entry of every
+present line, and stops without a write if one is exclusive. Otherwise it
+deletes the line entries it found and rewrites the region as shared with the
+union of their sharers and their lines, or as invalid if none was found.
+
+A request that needs the engine while it is busy is retried (section 5.2).
+
+
+6 Clocks and modes
+==================
+
+6.1 Clocks
+----------
+
+The block has three clocks, which enter on the south edge. They are given in
+the following table with the generated clocks of the shift mode.
+
+===============  ============  ===================  ===================  =============================================
+Clock            Period (ns)   Setup uncertainty    Hold uncertainty     Use
+===============  ============  ===================  ===================  =============================================
+``clk``          0.909         27 ps                8 ps                 Function and capture, 1.1 GHz at SS, 0.63 V, 100 C
+``shift_clk``    5.0           150 ps               10 ps                Scan shift, 200 MHz
+``tck``          20.0          150 ps               10 ps                Test register, 50 MHz, asynchronous to both
+``shift_g0``..4  5.0           150 ps               10 ps                Group clocks in shift, generated from ``shift_clk``
+===============  ============  ===================  ===================  =============================================
+
+A partition has one clock pin, ``clk``, driven by its group's multiplexer.
+Its SDC names that clock ``clk`` in ``func`` and ``capture`` and
+``shift_clk`` in ``shift``.
+
+6.2 Modes
+---------
+
+The update stage of the test register sets the mode (Jacobsite-DIR interface,
+section 5.4). What each mode times is given in the following table.
+
+=========  ==================  ===================================  =============================================================
+Mode       Group clocks        Port budgets in force                Exceptions
+=========  ==================  ===================================  =============================================================
+func       ``clk``             flit, pass-through, test register    None
+shift      staggered taps      scan, test register                  Functional paths between groups are false, chain tails offset
+capture    ``clk``             flit, pass-through, test register    None
+=========  ==================  ===================================  =============================================================
+
+In shift mode the scan flops still carry D setup and hold in their Liberty.
+A functional path between two groups (through a partition's ``req``,
+``rsp``, ``inv``, ``cmp`` or ``cfg`` pins) would need about 1 ns of hold
+delay at FF, which would break the functional period. These paths are false
+in shift for that reason, and a structural check confirms that every register
+they reach is a scan flop, whose D input shift does not select. Paths inside
+a group stay timed. The flow times one merged mode with ``scan_en``,
+``test_mode`` and ``shift_select`` free and the same cross-group exceptions,
+so that repair sees shift hold behind clock gates, which an ICG with its test
+enable held at 1 would hide. Sign-off times each mode by case analysis.
+
+6.3 Mode change
+---------------
+
+The clock multiplexers are plain AND-OR cells, so a mode may change only
+while ``clk`` and ``shift_clk`` are both stopped low. The procedure is:
+
+1. Stop ``clk`` and ``shift_clk``, both low.
+2. Shift the new mode into the test register and update it (``tck`` runs
+   independently of the stopped clocks).
+3. Start the clock of the new mode no earlier than the rising edge of
+   ``tck`` that follows the update edge, so that the mode bits have reached
+   every multiplexer, clock gate and scan flop.
+
+After a return to ``func`` from a test mode the ``clk`` domain must be reset
+with ``rst_n`` before traffic, because shift has loaded arbitrary state.
+
+6.4 Shift stagger
+-----------------
+
+``jdir_clock_control`` sits at the center of the spine. Group 0 (the top)
+takes ``shift_clk`` directly, and groups 1 to 4 (``u_bank0`` to ``u_bank3``)
+take taps of a delay chain. The requirement is that the earliest shift edge
+of group k + 1 arrives at least 200 ps after the latest of group k, at SS and
+at FF. With about 40 ps of shift skew within a group at FF (estimate, checked
+by the stagger script), each step must be at least 240 ps at FF.
+
+The rising delays of the candidate cells are given in the following table,
+read from the ASAP7 RVT INVBUF Liberty at SS (0.63 V, 100 C) and FF (0.77 V,
+0 C). The first pair of columns is taken at 20 ps input slew and 1.44 fF
+load. The second pair is the delay inside a chain of the same cell, where
+each cell drives its neighbour's input and 0.3 fF of wire and sees its
+neighbour's own output slew.
+
+==================  ==========  ==========  ===========  ===========  ==========  ==============
+Cell                FF, 20 ps   SS, 20 ps   FF, chain    SS, chain    SS / FF     Cells for
+                    (ps)        (ps)        (ps)         (ps)         in chain    240 ps at FF
+==================  ==========  ==========  ===========  ===========  ==========  ==============
+``BUFx2``           17.1        29.9        12.2         24.9         2.03        20
+``HB1xp67``         20.4        39.1        14.1         30.5         2.16        17
+``HB2xp67``         28.4        54.0        23.0         48.9         2.13        11
+``HB3xp67``         36.5        70.2        32.5         68.2         2.10        8
+``HB4xp67``         45.1        88.1        42.7         88.7         2.08        6
+==================  ==========  ==========  ===========  ===========  ==========  ==============
+
+Inside a chain a ``BUFx2`` sees edges of about 6 ps at FF, far below 20 ps,
+and is about 30% faster than its 20 ps figure. A step sized on the 20 ps
+figure (15 cells) would come to only 184 ps at FF. The SS to FF ratio inside
+a chain is 2.03 to 2.16 for these cells. The hold margin of group 4 at SS is
+largest when the FF step is closest to 240 ps, so the step uses ``BUFx2``,
+which has the lowest ratio and the finest grain. It has 21 cells (three
+``jdir_clock_delay`` stages of seven). Twenty would leave 6 ps above 240 ps,
+and the 21st cell adds 12 ps at FF for 100 ps over four steps at SS.
+
+The chain's cells are placed as fixed, abutted columns beside the
+multiplexers, so that each cell drives no more than about 0.3 fF of wire.
+The steps and the hold margin of group 4 are derived in the following table.
+Group 4's first flop is behind a lockup latch in the top (section 8.2) that
+opens on the falling edge of ``shift_g0``, half a period after the group 0
+edge.
+
+==============================================================  ============  ============
+Quantity                                                        FF (ps)       SS (ps)
+==============================================================  ============  ============
+One step, 21 ``BUFx2`` with the multiplexer input at its tap    258.7         525.3
+Shift skew within a group                                       40            60
+Gap between groups (step less skew)                             218.7         465.3
+Four steps (group 4 behind group 0)                             1,038         2,103
+Latch opens, half of the 5.0 ns period                                        2,500
+``DLLx1`` clock to Q (latch opens)                                            +53.4
+Four steps                                                                    -2,103
+Skew within group 4                                                           -60
+``SDFHx1`` SI hold                                                            -8.0
+Hold uncertainty                                                              -10
+Hold margin at group 4's first flop                                           372
+Hold margin with 5% OCV on the chain (-105)                                   267
+Hold margin at 0.5 fF of wire a cell (four steps 2,205), OCV                  160
+==============================================================  ============  ============
+
+The latch and flop figures are read from the ASAP7 RVT SEQ Liberty at 20 ps
+slew and 1.44 fF. Every figure in this table is a calculation from the
+Liberty tables. The stagger script measures the arrivals on the routed
+database at SS and FF, and sign-off checks shift hold at group 4's first
+flops at every layout. Note that the FF gap stays at 200 ps or more only while
+the skew within a group stays below 58 ps at FF.
+
+Each chain tail drives its ``scan_out`` pin directly and launches k steps
+after group 0. A group 4 tail launches about 2.25 ns after the group 0 edge
+at SS (four steps, skew and 86 ps from clock to QN). Of the 3.0 ns that the
+output budget leaves, about 0.6 ns then remain for the route to the south
+edge after the 150 ps setup uncertainty.
+
+
+7 Resets
+========
+
+7.1 rst_n
+---------
+
+``rst_n`` resets the coherence domain, which is every ``clk`` register of the
+top and the banks except the pass-through flops. It is synchronized to ``clk`` in two stages by
+``jdir_reset_sync``, registered once more and distributed to the top and the
+banks as a synchronous reset, so a fall of ``rst_n`` has cleared every
+register at the fourth edge. It must stay low for at least 16 ``clk``
+cycles with the clock running. Four cycles cover the synchronizer, the
+distribution register and the clearing edge, and the other twelve cover the
+partners, which reset their channel state from the same ``rst_n`` through
+synchronizers of their own and must be idle before the block leaves reset.
+
+``rst_n`` clears the ingress and egress registers, the queues, the credit
+counters, the in-flight tables, the outstanding table's valid bits and
+counts, the split/merge engine, the pseudo-LRU flops and the configuration
+counters. It does not clear the SRAMs, the pass-through flops or the test
+register. The pass-through bus is opaque to the block, and its owner
+qualifies it.
+
+After release every sub-bank writes all 256 sets of its four SRAMs with zero
+words in 256 cycles, which is the reset sweep. While ``rst_n`` is low and
+during the sweep no port accepts a flit, sends a flit or returns a credit.
+When the sweep ends each ingress port returns its initial credits (8 request,
+4 acknowledgment), one pulse a cycle in each class. The first credit pulse
+comes no earlier than 256 and no later than 320 cycles after ``rst_n`` rises.
+The egress credit counters start at zero. A partner resets with ``rst_n``,
+leaves reset before the sweep can end, and sends its initial egress credits
+only after it has received the block's first request credit, so that every
+initial credit reaches a counter that is out of reset.
+
+While ``test_mode`` is 1 the ``rst_n`` synchronizer input is held inactive,
+so the asynchronous pin cannot disturb a scan test.
+
+7.2 tap_reset
+-------------
+
+``tap_reset`` resets the update stage of the test register (and the
+``tap_tdo`` flop) to the functional mode. It is asserted asynchronously on
+flops with asynchronous reset, which are not on scan chains, so it acts at
+power-up while ``tck`` is stopped. It is released in step with ``tck`` by
+the chip's test controller, and the test register's port budget covers the
+recovery and removal checks of the falling-edge update flops. It must be high
+for at least 10 ns, and for at least one ``tck`` period (20 ns) when ``tck``
+runs.
+
+7.3 One domain alone
+--------------------
+
+The effect of each reset alone on the other domain is given in the following
+table.
+
+=============================  ======================================  =============================================
+Reset alone                    ``clk`` domain                          ``tck`` domain
+=============================  ======================================  =============================================
+``rst_n``, functional mode     Cleared and swept                       Unchanged, the mode is kept
+``rst_n``, a test mode         Unchanged, the synchronizer is held     Unchanged
+``tap_reset``, functional      Unchanged                               Update stage already functional, unchanged
+``tap_reset``, a test mode     Returns to functional mode, state       Update stage to functional
+                               arbitrary, needs ``rst_n``
+=============================  ======================================  =============================================
+
+The status bits that the test register captures cross from ``clk`` to
+``tck`` through ``jdir_sync`` synchronizers, and the mode bits are static
+whenever a clock runs (section 6.3).
+
+
+8 Test
+======
+
+8.1 Test register
+-----------------
+
+The test register segment follows IEEE 1149.1 capture, shift and update. Its
+bits and timing are given in the Jacobsite-DIR interface, section 5.4. Its
+flops are not on scan chains.
+
+8.2 Scan chains
+---------------
+
+Every other flop is a scan flop (``SDFHx1`` to ``SDFHx4``, whose output is
+QN, so every flop of a chain inverts). Chains stay inside their group and are
+stitched by location after the first global placement, with a flop's
+neighbour on its chain sharing its clock leaf where possible. The chains are
+given in the following table.
+
+=====  ============  ===========  ==================  ==================================
+Group  Level         Chains       Clock in shift      Tail offset from group 0 (FF, SS)
+=====  ============  ===========  ==================  ==================================
+0      top           0 to 11      ``shift_g0``        0
+1      ``u_bank0``   12 to 23     ``shift_g1``        0.26 ns, 0.53 ns
+2      ``u_bank1``   24 to 35     ``shift_g2``        0.52 ns, 1.05 ns
+3      ``u_bank2``   36 to 47     ``shift_g3``        0.78 ns, 1.58 ns
+4      ``u_bank3``   48 to 59     ``shift_g4``        1.04 ns, 2.10 ns
+=====  ============  ===========  ==================  ==================================
+
+Each group has 12 chains, balanced within 5%, and no chain holds more than
+1,100 flops, so a group can hold at most 13,200 scan flops. The flop count of
+each level comes from its first synthesis.
+
+Each chain of groups 1 to 4 starts at a ``DLLx1`` lockup latch in the top,
+transparent while ``shift_g0`` is low. The latch does not invert. The tail
+registers of groups 1 to 4 are listed as offset from group 0 for pin timing,
+with the stagger as the reason. The scan shift simulation therefore expects a
+chain with an odd number of flops to return its input inverted.
+
+8.3 Clock gates and latches
+---------------------------
+
+Clock gates are ASAP7 ``ICGx1`` cells behind ``jdir_clock_gate``, with their
+test enable on ``scan_en``. The lockup latches are the only latches in the
+design and are listed as allowed latches.
+
+
+9 Floorplan
+===========
+
+Every size in this section is a first estimate. The outline is fixed at RTL
+freeze from the measured areas of the first synthesis and layout.
+
+9.1 Partition
+-------------
+
+Utilization is measured on the final partition layout, with scan, clock
+tree, hold and repair cells, which add 10 to 25% to the synthesized cell
+area. The partition area is derived in the following table.
+
+==============================================  ==============================
+Quantity                                        Value
+==============================================  ==============================
+SRAM area (section 4.1)                         8,430 um2
+Synthesized cells                               8,500 um2 (estimate)
+Cells after 10% to 25% growth                   9,350 to 10,625 um2
+Cells and SRAM                                  17,780 to 19,055 um2
+Core area at 63%, upper end                     30,250 um2
+Core area with the SRAM keep-outs, rounded      31,000 um2
+Partition outline                               257 x 122 um
+==============================================  ==============================
+
+The outline follows from the die's shape. With two partitions in a row, a
+12 um channel between them and an 80 um spine between the rows, a 1.62:1 die
+needs 2w + 12 = 1.62 (2h + 80), that is w = 1.62 h + 58.8. With w h = 31,000
+this gives h = 122 um and w = 257 um.
+
+Each sub-bank takes one half of its partition. Its four SRAMs stand upright
+(R0 in the west half, MY in the east half) against the partition's far edge
+in three columns: the two region SRAMs, then the two line SRAMs one above the
+other. Every column is 84 um high, so 38 um of rows remain between the
+columns and the spine edge, and each column's pin edge faces a strip of
+logic. The pipeline lies between the SRAMs and the spine. The partition's
+clock pin is at the middle of its spine edge, and its other 512 pins are on
+that edge.
+
+9.2 Die and spine
+-----------------
+
+The die is derived in the following table.
+
+==============================================  ==============================
+Quantity                                        Value
+==============================================  ==============================
+Width, 2 x 257 + 12                             526 um
+Height, 2 x 122 + 80                            324 um
+Aspect ratio                                    1.62:1
+Spine height for the pass-through pins          60 um
+Spine height for the horizontal tracks          77 um
+Spine height used                               80 um
+==============================================  ==============================
+
+The partitions are placed two by two, and the south pair is mirrored about
+the x axis so that every partition's pins face the spine. The spine runs the
+full width and holds the top's logic, its two SRAMs and the pass-through
+flops, which sit at the center next to ``jdir_clock_control``.
+
+The spine height comes from two needs. The 1,088 pass-through pins of one
+side edge, on every second M4 (48 nm pitch) and M6 (64 nm pitch) track, take
+18.2 pins a micron, which is 60 um. Beside the center the bus shares the M4
+and M6 tracks with the pins of the two partitions on that side, 1,088 + 2 x
+513 = 2,114 nets. With M2 left to the cells and a quarter of M4 and M6 lost
+to vias, blockages and supply, 27.3 tracks a micron remain, which is 77 um.
+The pass-through bus and the crossbar compete for these tracks and for M7
+across half the width on each side of the center flops, which is the main
+routing risk of the top.
+
+The north edge carries the flit channels, 1,576 pins, which need about 87 um
+of the 526 um edge on every second M5 and M7 track. The west and east edges
+carry ``pt_in`` and ``pt_out`` in the spine. The south edge carries the
+clocks, ``rst_n``, the test register ports and the 120 scan ports. The plain
+channels between partitions are at most 12 um wide.
+
+9.3 Layers
+----------
+
+Partitions route on M1 to M6, and the top routes signals on M1 to M7. Over a
+partition the top has only M7, which is vertical, so the flit channels run
+from the north pins down to the spine on M7, and the scan and clock nets run
+up from the south edge the same way. M8 and M9 carry only power.
+
+9.4 Power grid
+--------------
+
+The top's grid uses M9 and M8 straps, fed by bumps at 50 um pitch over the
+whole outline, VDD and VSS alternating in a checkerboard, each bump feeding
+the M9 straps under its pad. The die holds about 10 x 6 bump sites. M7
+straps carry the supply down to each partition's M6. Inside a partition M5
+and M6 straps (5.4 um pitch) reach the M1 and M2 rails, and denser M5 straps
+(2.7 um pitch) run over every SRAM to reach its M4 supply pins. Full shift
+toggling lands on these SRAM-crowded partitions, where the straps compete
+with M5 and M6 routing.
+
+
+10 Budgets
+==========
+
+10.1 Port budgets
+-----------------
+
+The input and output budgets are fractions of the period of the clock that
+times each port, as given in the following table. The earliest input change
+and the latest output hold are at 0% of the period. Every port is driven by
+``BUFx4_ASAP7_75t_R`` and carries 10 fF.
+
+=========================  ===============  ============  =========  ===================
+Interface                  Clock            Budget        Time       Modes
+=========================  ===============  ============  =========  ===================
+Flit channels              ``clk``          45%           0.409 ns   func, capture
+Pass-through bus           ``clk``          50%           0.455 ns   func, capture
+Test register              ``tck``          40%           8.0 ns     all
+Scan                       ``shift_g0``     40%           2.0 ns     shift
+=========================  ===============  ============  =========  ===================
+
+The pass-through paths are the tightest. An input leaves 0.909 - 0.455 -
+0.027 - 0.036 (``SDFHx1`` setup at SS) = 0.39 ns for the 263 um from the
+west edge to the center flops, plus their clock insertion delay. An output
+leaves 0.455 - 0.027 - 0.086 (clock to QN at SS) = 0.34 ns for the route to
+the east edge, less the insertion delay, which is kept short by placing the
+flops next to the clock root.
+
+A partition's port budgets are derived by the project from the top's
+floorplan and are not part of the locked limits.
+
+10.2 IR drop
+------------
+
+Static IR drop is limited to 3% of the supply at 1.25 times the power of the
+full-rate lookup workload, and the same at 1.25 times a random-fill shift
+run. Static drop is linear in current, so the limit is 3% / 1.25 = 2.4% at
+the workload's own power. The drops of the two levels add, because the
+partition's grid is fed through the top's, so the 2.4% is shared as 1.8% for
+the top's grid (bumps to the partition's M6) and 0.6% inside a partition (M6
+to the rails). The partition's share is the smaller one because its grid
+carries only its own current between the M7 straps above it, while the top's
+grid carries the current of the whole block from the bumps.
+
+The SRAM power used for IR is given in the following table. These figures
+are fixed values and not taken from the fakeram Liberty. The cells' power
+comes from the activity of the workload run and of the shift run.
+
+======================  ============  ==========  ====================  ==================
+Macro                   Functional    Shift       Partition             Block
+                        (each)        (each)      func / shift          func / shift
+======================  ============  ==========  ====================  ==================
+``fakeram_256x128``     6 mW          0.2 mW      24 / 0.8 mW           96 / 3.2 mW
+``fakeram_256x64``      4 mW          0.2 mW      16 / 0.8 mW           64 / 3.2 mW
+``fakeregfile_128x64``  3 mW          0.2 mW      --                    6 / 0.4 mW
+All SRAMs                                         40 / 1.6 mW           166 / 6.8 mW
+======================  ============  ==========  ====================  ==================
+
+10.3 Implementation targets
+---------------------------
+
+The targets that the project's own scripts measure are given in the
+following table. Sign-off measures timing, IR drop and the physical checks.
+
+===============================  ==================================================================
+Target                           Limit
+===============================  ==================================================================
+SLVT cells                       At most 25% of the cells of each level
+Clock skew                       60 ps within each stagger group, 120 ps across all ``clk`` registers
+Shift stagger                    At least 200 ps between groups at SS and FF (section 6.4)
+Hold buffers                     Under 7% of the cell area of each level
+Partition utilization            63%, cells and macros over the core, final layout
+Channels between partitions      At most 12 um
+Scan chains                      Within groups, balanced within 5%, at most 1,100 flops
+Static IR drop                   1.8% top grid, 0.6% partition, at workload power (section 10.2)
+Sustained throughput             At least 950 lookups per 1,000 cycles in each sub-bank
+===============================  ==================================================================
+
+10.4 Throughput
+---------------
+
+The sustained workload is the full-rate lookup workload. After a warm-up that
+records the sharers, it offers one request on every ingress channel in every
+cycle. At 2 sub-banks the eight requests of a cycle go to the eight
+sub-banks in a random permutation, and they are lookups that leave their entries unchanged (reads
+by chiplets that already share the region, and ``IOREAD``), so u is 0. The
+testbench run ``+test=workload`` prints ``FIGURE lookups_per_kcycle`` over
+its steady window and ``FIGURE subbanks``, and fails if a row is written. The
+target is 950 per sub-bank, which is 7,600 for the block at 2 sub-banks and
+3,800 at 1. Its activity gives the functional power for IR.
+
+The run ``+test=mixed`` uses independently hashed addresses and ordinary
+mixed traffic and prints the same figures with ``FIGURE
+rows_written_per_kcycle`` and ``FIGURE rows_per_lookup``. Its rows are those
+that the reference model writes, so it does not count the split/merge
+engine's read cycles, and the measured rate of a split-heavy mix can lie
+below 1/(1+u) for the printed u.
+
+
+11 Model checking
+=================
+
+11.1 Models
+-----------
+
+The message protocol and the sub-bank pipeline are model-checked in Murphi.
+``make model`` runs the models outside CI. They check ownership, data, order
+and deadlock.
+
+The protocol model covers 2 chiplets and one region of 2 lines, with finite
+queues and credits in both ingress classes and in egress. A message that a
+state does not expect is an error.
+
+The pipeline model covers one sub-bank cycle by cycle, with the in-flight
+table, victims, the row-write bypass, the split/merge engine and a full
+table, at the smallest sizes where requests collide. It holds only the stalls
+and bypasses given in sections 3 and 5.
+
+11.2 Findings
+-------------
+
+The findings, the decisions that the models' writer had to take, and what a
+cut-down model leaves out are recorded with the model run. No result is
+recorded here yet.
+
+
+12 Known weaknesses
+===================
+
+The following weaknesses are known from the derivations above and are not
+yet settled by a run.
+
+- The hold margin of group 4 at SS depends on the fixed, abutted placement of
+  the stagger chain. At 0.5 fF of wire a cell it falls from 267 ps to 160 ps
+  with OCV.
+- The FF stagger gap needs the skew within a group below 58 ps at FF, which
+  is tighter than the 60 ps skew target.
+- The SS to FF delay ratio of buffers inside a chain is 2.03 to 2.16, more
+  than the 1.8 to 2.0 assumed before this derivation.
+- The pass-through output path leaves about 0.34 ns, less the clock
+  insertion delay, for 263 um of route.
+- The SRAM timing of cycle 6 rests on the typical-only fakeram Liberty.
+- The mixed run's u does not count the engine's read cycles (section 10.4).
+- Every cell count and area in sections 1 and 9 is an estimate until the
+  first synthesis and layout of each level.
