@@ -1,0 +1,259 @@
+// ============================================================================
+// jdir_rx_port.sv : ingress flit register, queues and credits
+// ============================================================================
+
+module jdir_rx_port
+  import jdir_pkg::*;
+#(
+  parameter int PORT = 0
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    sweep_done,
+
+  input  logic [FLIT_BITS-1:0]    rx_flit,
+  input  logic                    rx_valid,
+  output logic [1:0]              rx_credit,
+
+  // Request queue to the crossbar, destination TOTAL_SUBBANKS is the configuration unit
+  input  logic [TOTAL_SUBBANKS:0] destination_ready,
+  output logic                    offer_valid,
+  output logic [TOTAL_SUBBANKS:0] offer_destination,
+  output logic [REQ_BITS-1:0]     offer_data,
+  input  logic                    offer_accept,
+
+  // Acknowledgment queue to the outstanding table
+  output logic                    ack_valid,
+  output logic [7:0]              ack_tag,
+  input  logic                    ack_pop,
+
+  output logic                    protocol_error
+);
+
+  localparam int DESTS   = TOTAL_SUBBANKS + 1;
+  localparam int ENTRIES = RX_REQUEST_CREDITS;
+
+  // ------------------------------------------------------------------------
+  // Stage 1 flit register
+  // ------------------------------------------------------------------------
+
+  logic                       flit_valid;
+  logic [FLIT_BITS-1:FLIT_ADDR_LSB] flit_head;
+  logic [31:0]                flit_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      flit_valid <= 1'b0;
+    else
+      flit_valid <= rx_valid && sweep_done;
+  end
+
+  // Bits 41:32 carry nothing on ingress
+  logic unused_flit;
+
+  assign unused_flit = ^rx_flit[FLIT_ADDR_LSB-1:32];
+
+  always_ff @(posedge clk) begin
+    flit_head <= rx_flit[FLIT_BITS-1:FLIT_ADDR_LSB];
+    flit_data <= rx_flit[31:0];
+  end
+
+  // ------------------------------------------------------------------------
+  // Stage 2 decode and hash
+  // ------------------------------------------------------------------------
+
+  logic [3:0]                opcode;
+  logic [7:0]                tag;
+  logic [LINE_ADDR_BITS-1:0] line_address;
+  logic                      is_request;
+  logic                      is_config;
+  logic                      is_ack;
+  logic                      bad_opcode;
+  logic [SUBBANK_BITS-1:0]   subbank;
+  logic [DESTS-1:0]          new_destination;
+  logic [LINE_ADDR_BITS-1:0] new_address;
+  logic                      request_push;
+
+  assign opcode       = flit_head[FLIT_OPCODE_LSB +: 4];
+  assign tag          = flit_head[FLIT_TAG_LSB +: 8];
+  assign line_address = flit_head[FLIT_ADDR_LSB +: LINE_ADDR_BITS];
+
+  assign is_config  = (opcode == OP_CFG_WRITE) || (opcode == OP_CFG_READ);
+  assign is_request = (opcode == OP_READ) || (opcode == OP_WRITE) || (opcode == OP_EVICT) ||
+                      (opcode == OP_IOREAD) || is_config;
+  assign is_ack     = (opcode == OP_ACK);
+  assign bad_opcode = flit_valid && !is_request && !is_ack;
+
+  jdir_hash u_hash (
+    .region  (line_address[LINE_ADDR_BITS-1:4]),
+    .subbank (subbank)
+  );
+
+  assign new_destination = is_config ? DESTS'(1) << TOTAL_SUBBANKS : DESTS'(1) << subbank;
+
+  // A configuration entry keeps its register and write data in the address field
+  assign new_address = is_config ? {line_address[LINE_ADDR_BITS-1 -: 8], 2'b00, flit_data}
+                                 : line_address;
+
+  assign request_push   = flit_valid && is_request;
+  assign protocol_error = bad_opcode;
+
+  // ------------------------------------------------------------------------
+  // Request queue, shared entries with arrival order per destination
+  // ------------------------------------------------------------------------
+
+  logic [ENTRIES-1:0]                     entry_valid;
+  logic [ENTRIES-1:0][DESTS-1:0]          entry_destination;
+  logic [ENTRIES-1:0][2:0]                entry_op;
+  logic [ENTRIES-1:0][7:0]                entry_txn;
+  logic [ENTRIES-1:0][LINE_ADDR_BITS-1:0] entry_address;
+  logic [ENTRIES-1:0][ENTRIES-1:0]        entry_older;
+  logic [ENTRIES-1:0]                     free_slot;
+  logic [ENTRIES-1:0]                     write_slot;
+  logic [ENTRIES-1:0]                     read_slot;
+
+  // Lowest free entry
+  always_comb begin
+    free_slot = ~entry_valid;
+    for (int e = 0; e < ENTRIES; e++)
+      write_slot[e] = request_push && free_slot[e] &&
+                      !(|(free_slot & ((ENTRIES'(1) << e) - ENTRIES'(1))));
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (write_slot[e]) begin
+        entry_destination[e] <= new_destination;
+        entry_op[e]          <= opcode[2:0];
+        entry_txn[e]         <= tag;
+        entry_address[e]     <= new_address;
+      end
+    end
+  end
+
+  // entry_older[e][j] is set while entry j arrived before entry e
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_older <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (write_slot[e])
+          entry_valid[e] <= 1'b1;
+        else if (read_slot[e] && offer_accept)
+          entry_valid[e] <= 1'b0;
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (write_slot[e])
+            entry_older[e][j] <= entry_valid[j];
+          else if (write_slot[j])
+            entry_older[e][j] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Queue heads and destination pick
+  // ------------------------------------------------------------------------
+
+  logic [DESTS-1:0][ENTRIES-1:0] match;
+  logic [DESTS-1:0][ENTRIES-1:0] head;
+  logic [DESTS-1:0]              candidate;
+  logic [DESTS-1:0]              pick;
+
+  always_comb begin
+    for (int d = 0; d < DESTS; d++) begin
+      for (int e = 0; e < ENTRIES; e++)
+        match[d][e] = entry_valid[e] && entry_destination[e][d];
+      for (int e = 0; e < ENTRIES; e++)
+        head[d][e] = match[d][e] && !(|(match[d] & entry_older[e]));
+      candidate[d] = (|match[d]) && destination_ready[d];
+    end
+  end
+
+  // The pointer moves on a refused offer too, so the next cycle tries another queue
+  jdir_rr_arbiter #(
+    .N (DESTS)
+  ) u_pick (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (candidate),
+    .advance (1'b1),
+    .grant   (pick)
+  );
+
+  always_comb begin
+    read_slot = '0;
+    for (int d = 0; d < DESTS; d++)
+      read_slot |= {ENTRIES{pick[d]}} & head[d];
+  end
+
+  always_comb begin
+    offer_data = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (read_slot[e])
+        offer_data = offer_data | {entry_op[e], 3'(PORT), entry_txn[e], entry_address[e]};
+    end
+  end
+
+  assign offer_valid       = |candidate;
+  assign offer_destination = pick;
+
+  // ------------------------------------------------------------------------
+  // Acknowledgment queue
+  // ------------------------------------------------------------------------
+
+  logic [$clog2(RX_ACK_CREDITS+1)-1:0] ack_count;
+
+  jdir_bypass_fifo #(
+    .WIDTH (8),
+    .DEPTH (RX_ACK_CREDITS)
+  ) u_ack_fifo (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (flit_valid && is_ack),
+    .push_data  (tag),
+    .pop        (ack_pop),
+    .head_valid (ack_valid),
+    .head_data  (ack_tag),
+    .count      (ack_count)
+  );
+
+  // ------------------------------------------------------------------------
+  // Credit return
+  // ------------------------------------------------------------------------
+
+  logic [3:0] request_owed;
+  logic [2:0] ack_owed;
+  logic       request_credit_out;
+  logic       ack_credit_out;
+  logic       request_freed;
+  logic       request_taken;
+  logic       ack_freed;
+  logic       unused_count;
+
+  assign unused_count = ^ack_count;
+
+  // A bad opcode returns the credit of the class named by its bit 3. A taken
+  // request is counted a cycle late to keep the accept off the counter path.
+  assign request_freed = bad_opcode && !opcode[3];
+  assign ack_freed     = ack_pop || (bad_opcode && opcode[3]);
+
+  assign request_credit_out = sweep_done && (request_owed != '0);
+  assign ack_credit_out     = sweep_done && (ack_owed != '0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_taken <= 1'b0;
+      request_owed  <= 4'(RX_REQUEST_CREDITS);
+      ack_owed      <= 3'(RX_ACK_CREDITS);
+      rx_credit     <= 2'b00;
+    end else begin
+      request_taken <= offer_valid && offer_accept;
+      request_owed  <= request_owed + 4'(request_freed) + 4'(request_taken) - 4'(request_credit_out);
+      ack_owed      <= ack_owed + 3'(ack_freed) - 3'(ack_credit_out);
+      rx_credit     <= {ack_credit_out, request_credit_out};
+    end
+  end
+
+endmodule
