@@ -116,10 +116,18 @@ module jdir_config
   assign clear_uncorrectable = write_strobe && (pending_register == CFG_ECC_UNCORRECTABLE);
   assign clear_protocol      = write_strobe && (pending_register == CFG_PROTOCOL_ERRORS);
 
+  // Carry select on the upper bits, which are ready before the event count
   function automatic logic [15:0] saturate(input logic [15:0] count, input logic [3:0] events);
-    logic [16:0] sum;
-    sum = {1'b0, count} + 17'(events);
-    return sum[16] ? 16'hFFFF : sum[15:0];
+    logic [4:0]  low;
+    logic [11:0] high_next;
+    low       = {1'b0, count[3:0]} + {1'b0, events};
+    high_next = count[15:4] + 12'd1;
+    if (!low[4])
+      return {count[15:4], low[3:0]};
+    else if (&count[15:4])
+      return 16'hFFFF;
+    else
+      return {high_next, low[3:0]};
   endfunction
 
   // A clearing write keeps the events of its own cycle
@@ -129,10 +137,12 @@ module jdir_config
       uncorrectable_count <= '0;
       protocol_count      <= '0;
     end else begin
-      corrected_count     <= saturate(clear_corrected ? 16'd0 : corrected_count, corrected_events);
-      uncorrectable_count <= saturate(clear_uncorrectable ? 16'd0 : uncorrectable_count,
-                                      uncorrectable_events);
-      protocol_count      <= saturate(clear_protocol ? 16'd0 : protocol_count, protocol_events);
+      corrected_count     <= clear_corrected ? 16'(corrected_events)
+                                             : saturate(corrected_count, corrected_events);
+      uncorrectable_count <= clear_uncorrectable ? 16'(uncorrectable_events)
+                                                 : saturate(uncorrectable_count, uncorrectable_events);
+      protocol_count      <= clear_protocol ? 16'(protocol_events)
+                                            : saturate(protocol_count, protocol_events);
     end
   end
 

@@ -37,27 +37,44 @@ module jdir_invalidation_fanout
 
   logic [TOTAL_SUBBANKS-1:0]               head_valid;
   logic [TOTAL_SUBBANKS-1:0][INV_BITS-1:0] head_data;
+  logic [TOTAL_SUBBANKS-1:0][3:0]          head_count;
   logic [TOTAL_SUBBANKS-1:0]               pop;
 
+  // The targets go on top of each entry, where the head selects them for arbitration
   for (genvar s = 0; s < TOTAL_SUBBANKS; s++) begin : g_buffer
     logic [$clog2(INV_BUFFER_DEPTH+1)-1:0] count;
     logic                                  unused_count;
+    logic [INV_BITS-1:0]                   stored;
 
     assign unused_count = ^count;
 
     jdir_bypass_fifo #(
-      .WIDTH (INV_BITS),
-      .DEPTH (INV_BUFFER_DEPTH)
+      .WIDTH        (INV_BITS),
+      .DEPTH        (INV_BUFFER_DEPTH),
+      .CONTROL_BITS (PORTS)
     ) u_fifo (
       .clk        (clk),
       .rst_n      (rst_n),
       .push       (inv_valid[s]),
-      .push_data  (inv_data[s]),
+      .push_data  ({inv_data[s][INV_TARGETS_LSB +: PORTS],
+                    inv_data[s][INV_BITS-1:INV_TARGETS_LSB+PORTS],
+                    inv_data[s][INV_TARGETS_LSB-1:0]}),
       .pop        (pop[s]),
       .head_valid (head_valid[s]),
-      .head_data  (head_data[s]),
+      .head_data  (stored),
       .count      (count)
     );
+
+    assign head_data[s] = {stored[INV_BITS-PORTS-1:INV_TARGETS_LSB],
+                           stored[INV_BITS-1 -: PORTS],
+                           stored[INV_TARGETS_LSB-1:0]};
+
+    // Acknowledgments to expect, counted before the slot picks a member
+    always_comb begin
+      head_count[s] = '0;
+      for (int p = 0; p < PORTS; p++)
+        head_count[s] = head_count[s] + 4'(head_data[s][INV_TARGETS_LSB + p]);
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -152,8 +169,10 @@ module jdir_invalidation_fanout
     // Allocation
     always_comb begin
       alloc_count[q] = '0;
-      for (int p = 0; p < PORTS; p++)
-        alloc_count[q] = alloc_count[q] + 4'(targets[p]);
+      for (int i = 0; i < GROUP; i++) begin
+        if (current[i])
+          alloc_count[q] = alloc_count[q] | head_count[2*i+q];
+      end
     end
 
     assign alloc_valid[q]  = !locked && (|member_valid);

@@ -218,39 +218,46 @@ module jdir_outstanding_table
     // Completed grants
     // ----------------------------------------------------------------------
 
+    // The chiplet field goes on top, where the head selects it for arbitration
+    localparam int CHIPLET_LSB = LINE_ADDR_BITS + 8;
+
     logic [LOCAL_BITS+RECORD_BITS-1:0] done_data;
-    logic [RECORD_BITS-1:0]            record;
+    logic [3:0]                        record_op;
+    logic [CHIPLET_LSB-1:0]            record_rest;
     logic [LOCAL_BITS-1:0]             done_local;
     logic                              unused_read;
 
     assign unused_read = ^read_data[63:RECORD_BITS];
 
     jdir_bypass_fifo #(
-      .WIDTH (LOCAL_BITS + RECORD_BITS),
-      .DEPTH (DONE_DEPTH)
+      .WIDTH        (LOCAL_BITS + RECORD_BITS),
+      .DEPTH        (DONE_DEPTH),
+      .CONTROL_BITS (3)
     ) u_done (
       .clk        (clk),
       .rst_n      (rst_n),
       .push       (second_valid),
-      .push_data  ({second_local, read_data[RECORD_BITS-1:0]}),
+      .push_data  ({read_data[CHIPLET_LSB +: 3], second_local, read_data[RECORD_BITS-1:CHIPLET_LSB+3],
+                    read_data[CHIPLET_LSB-1:0]}),
       .pop        (done_pop[q]),
       .head_valid (done_valid[q]),
       .head_data  (done_data),
       .count      (done_count)
     );
 
-    assign record     = done_data[RECORD_BITS-1:0];
-    assign done_local = done_data[LOCAL_BITS+RECORD_BITS-1:RECORD_BITS];
+    assign done_port[q] = done_data[LOCAL_BITS+RECORD_BITS-1 -: 3];
+    assign done_local   = done_data[LOCAL_BITS+RECORD_BITS-4 -: LOCAL_BITS];
+    assign record_op    = done_data[RECORD_BITS-4:CHIPLET_LSB];
+    assign record_rest  = done_data[CHIPLET_LSB-1:0];
 
-    assign done_port[q]     = record[LINE_ADDR_BITS + 8 +: 3];
     assign done_subbank[q]  = {done_local[LOCAL_BITS-1:INFLIGHT_BITS], 1'(q)};
     assign done_inflight[q] = done_local[INFLIGHT_BITS-1:0];
 
     always_comb begin
       done_flit[q] = '0;
-      done_flit[q][FLIT_OPCODE_LSB +: 4] = record[LINE_ADDR_BITS + 11 +: 4];
-      done_flit[q][FLIT_TAG_LSB +: 8]    = record[LINE_ADDR_BITS +: 8];
-      done_flit[q][FLIT_ADDR_LSB +: LINE_ADDR_BITS] = record[LINE_ADDR_BITS-1:0];
+      done_flit[q][FLIT_OPCODE_LSB +: 4] = record_op;
+      done_flit[q][FLIT_TAG_LSB +: 8]    = record_rest[LINE_ADDR_BITS +: 8];
+      done_flit[q][FLIT_ADDR_LSB +: LINE_ADDR_BITS] = record_rest[LINE_ADDR_BITS-1:0];
     end
   end
 

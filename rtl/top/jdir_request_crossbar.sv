@@ -37,7 +37,7 @@ module jdir_request_crossbar
 
   for (genvar d = 0; d < DESTS; d++) begin : g_destination
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign request[d][p] = offer_valid[p] && offer_destination[p][d];
+      assign request[d][p] = offer_valid[p] && offer_destination[p][d] && destination_ready[d];
     end
 
     jdir_rr_arbiter #(
@@ -70,20 +70,28 @@ module jdir_request_crossbar
   // ------------------------------------------------------------------------
 
   logic [TOTAL_SUBBANKS-1:0][3:0] credit;
+  logic [TOTAL_SUBBANKS-1:0]      subbank_ready;
 
   for (genvar s = 0; s < TOTAL_SUBBANKS; s++) begin : g_subbank
-    logic sent;
+    logic       sent;
+    logic [3:0] credit_kept;
+    logic [3:0] credit_sent;
 
-    assign sent                 = |grant[s];
-    assign destination_ready[s] = (credit[s] != 4'd0);
+    assign sent = |grant[s];
+
+    // Both next counts are ready before the late grant picks one
+    assign credit_kept = credit[s] + 4'(req_credit[s]);
+    assign credit_sent = credit_kept - 4'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        credit[s]    <= 4'(SUBBANK_QUEUE_DEPTH);
-        req_valid[s] <= 1'b0;
+        credit[s]            <= 4'(SUBBANK_QUEUE_DEPTH);
+        subbank_ready[s]     <= 1'b1;
+        req_valid[s]         <= 1'b0;
       end else begin
-        credit[s]    <= credit[s] - 4'(sent) + 4'(req_credit[s]);
-        req_valid[s] <= sent;
+        credit[s]            <= sent ? credit_sent : credit_kept;
+        subbank_ready[s]     <= sent ? (credit_sent != 4'd0) : (credit_kept != 4'd0);
+        req_valid[s]         <= sent;
       end
     end
 
@@ -96,7 +104,7 @@ module jdir_request_crossbar
   // Configuration unit
   // ------------------------------------------------------------------------
 
-  assign destination_ready[TOTAL_SUBBANKS] = config_ready;
+  assign destination_ready = {config_ready, subbank_ready};
   assign config_valid                      = |grant[TOTAL_SUBBANKS];
   assign config_data                       = selected[TOTAL_SUBBANKS];
 

@@ -40,6 +40,11 @@ module jdir_rx_port
   logic                       flit_valid;
   logic [FLIT_BITS-1:FLIT_ADDR_LSB] flit_head;
   logic [31:0]                flit_data;
+  logic                       flit_request;
+  logic                       flit_ack;
+  logic                       flit_config;
+  logic                       flit_config_address;
+  logic [3:0]                 rx_opcode;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -53,9 +58,17 @@ module jdir_rx_port
 
   assign unused_flit = ^rx_flit[FLIT_ADDR_LSB-1:32];
 
+  // The opcode class is decoded here to shorten the pick in stage 2. The
+  // address select takes its own copy of the configuration flag.
+  assign rx_opcode = rx_flit[FLIT_OPCODE_LSB +: 4];
+
   always_ff @(posedge clk) begin
-    flit_head <= rx_flit[FLIT_BITS-1:FLIT_ADDR_LSB];
-    flit_data <= rx_flit[31:0];
+    flit_head           <= rx_flit[FLIT_BITS-1:FLIT_ADDR_LSB];
+    flit_data           <= rx_flit[31:0];
+    flit_request        <= (rx_opcode >= OP_READ) && (rx_opcode <= OP_CFG_READ);
+    flit_ack            <= (rx_opcode == OP_ACK);
+    flit_config         <= (rx_opcode == OP_CFG_WRITE) || (rx_opcode == OP_CFG_READ);
+    flit_config_address <= (rx_opcode == OP_CFG_WRITE) || (rx_opcode == OP_CFG_READ);
   end
 
   // ------------------------------------------------------------------------
@@ -78,10 +91,9 @@ module jdir_rx_port
   assign tag          = flit_head[FLIT_TAG_LSB +: 8];
   assign line_address = flit_head[FLIT_ADDR_LSB +: LINE_ADDR_BITS];
 
-  assign is_config  = (opcode == OP_CFG_WRITE) || (opcode == OP_CFG_READ);
-  assign is_request = (opcode == OP_READ) || (opcode == OP_WRITE) || (opcode == OP_EVICT) ||
-                      (opcode == OP_IOREAD) || is_config;
-  assign is_ack     = (opcode == OP_ACK);
+  assign is_config  = flit_config;
+  assign is_request = flit_request;
+  assign is_ack     = flit_ack;
   assign bad_opcode = flit_valid && !is_request && !is_ack;
 
   jdir_hash u_hash (
@@ -92,8 +104,8 @@ module jdir_rx_port
   assign new_destination = is_config ? DESTS'(1) << TOTAL_SUBBANKS : DESTS'(1) << subbank;
 
   // A configuration entry keeps its register and write data in the address field
-  assign new_address = is_config ? {line_address[LINE_ADDR_BITS-1 -: 8], 2'b00, flit_data}
-                                 : line_address;
+  assign new_address = flit_config_address ? {line_address[LINE_ADDR_BITS-1 -: 8], 2'b00, flit_data}
+                                           : line_address;
 
   assign request_push   = flit_valid && is_request;
   assign protocol_error = bad_opcode;
@@ -103,6 +115,7 @@ module jdir_rx_port
   // ------------------------------------------------------------------------
 
   logic [ENTRIES-1:0]                     entry_valid;
+  logic [ENTRIES-1:0]                     entry_live;
   logic [ENTRIES-1:0][DESTS-1:0]          entry_destination;
   logic [ENTRIES-1:0][2:0]                entry_op;
   logic [ENTRIES-1:0][7:0]                entry_txn;
@@ -123,7 +136,6 @@ module jdir_rx_port
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (write_slot[e]) begin
-        entry_destination[e] <= new_destination;
         entry_op[e]          <= opcode[2:0];
         entry_txn[e]         <= tag;
         entry_address[e]     <= new_address;
@@ -131,17 +143,29 @@ module jdir_rx_port
     end
   end
 
-  // entry_older[e][j] is set while entry j arrived before entry e
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (write_slot[e])
+        entry_destination[e] <= new_destination;
+    end
+  end
+
+  // entry_older[e][j] is set while entry j arrived before entry e. The pick
+  // reads entry_live, a copy of entry_valid, to keep it off the slot logic.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
+      entry_live  <= '0;
       entry_older <= '0;
     end else begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (write_slot[e])
+        if (write_slot[e]) begin
           entry_valid[e] <= 1'b1;
-        else if (read_slot[e] && offer_accept)
+          entry_live[e]  <= 1'b1;
+        end else if (read_slot[e] && offer_accept) begin
           entry_valid[e] <= 1'b0;
+          entry_live[e]  <= 1'b0;
+        end
         for (int j = 0; j < ENTRIES; j++) begin
           if (write_slot[e])
             entry_older[e][j] <= entry_valid[j];
@@ -153,51 +177,103 @@ module jdir_rx_port
   end
 
   // ------------------------------------------------------------------------
-  // Queue heads and destination pick
+  // Offer register
   // ------------------------------------------------------------------------
 
+  // The offer for the crossbar is picked a cycle ahead and held as a pointer
+  // to its queue entry. The pick already counts the push of this cycle and
+  // leaves the late accept of the current offer to the final select.
+  logic                          offer_held;
+  logic [ENTRIES-1:0]            offer_slot;
+  logic [DESTS-1:0]              offer_last;
   logic [DESTS-1:0][ENTRIES-1:0] match;
   logic [DESTS-1:0][ENTRIES-1:0] head;
+  logic [DESTS-1:0]              waiting;
   logic [DESTS-1:0]              candidate;
-  logic [DESTS-1:0]              pick;
+  logic [DESTS-1:0]              other;
+  logic [DESTS-1:0]              other_pick;
+  logic [ENTRIES-1:0]            other_slot;
+  logic                          other_found;
+  logic [ENTRIES-1:0]            same_match;
+  logic                          same_push;
+  logic                          same_found;
+  logic [ENTRIES-1:0]            same_slot;
+  logic                          refused;
 
+  // Queue heads, with the push as the youngest entry. The current offer is
+  // the head of its own destination and is never picked for another.
   always_comb begin
     for (int d = 0; d < DESTS; d++) begin
       for (int e = 0; e < ENTRIES; e++)
-        match[d][e] = entry_valid[e] && entry_destination[e][d];
+        match[d][e] = entry_live[e] && entry_destination[e][d];
       for (int e = 0; e < ENTRIES; e++)
-        head[d][e] = match[d][e] && !(|(match[d] & entry_older[e]));
-      candidate[d] = (|match[d]) && destination_ready[d];
+        head[d][e] = (match[d][e] && !(|(match[d] & entry_older[e]))) ||
+                     (!(|match[d]) && write_slot[e] && new_destination[d]);
+      waiting[d]   = (|match[d]) || (request_push && new_destination[d]);
+      candidate[d] = waiting[d] && destination_ready[d];
     end
   end
 
-  // The pointer moves on a refused offer too, so the next cycle tries another queue
-  jdir_rr_arbiter #(
+  // Round robin from the destination above the last offer, which comes last
+  assign other = candidate & ~offer_last;
+
+  jdir_rr_next #(
     .N (DESTS)
   ) u_pick (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .request (candidate),
-    .advance (1'b1),
-    .grant   (pick)
+    .request (other),
+    .last    (offer_last),
+    .grant   (other_pick)
   );
 
   always_comb begin
-    read_slot = '0;
+    other_slot = '0;
     for (int d = 0; d < DESTS; d++)
-      read_slot |= {ENTRIES{pick[d]}} & head[d];
+      other_slot |= {ENTRIES{other_pick[d]}} & head[d];
   end
+
+  // Next head of the last destination once its offer is accepted
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++)
+      same_match[e] = entry_live[e] && !(offer_held && offer_slot[e]) &&
+                      (|(entry_destination[e] & offer_last));
+    same_push = request_push && (|(new_destination & offer_last));
+    for (int e = 0; e < ENTRIES; e++)
+      same_slot[e] = (same_match[e] && !(|(same_match & entry_older[e]))) ||
+                     (!(|same_match) && write_slot[e] && same_push);
+  end
+
+  assign other_found = |other;
+  assign same_found  = ((|same_match) || same_push) && (|(destination_ready & offer_last));
+  assign refused     = offer_held && !offer_accept;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      offer_held <= 1'b0;
+      offer_slot <= '0;
+      offer_last <= DESTS'(1) << TOTAL_SUBBANKS;
+    end else begin
+      offer_held <= other_found || same_found || refused;
+      if (other_found) begin
+        offer_slot <= other_slot;
+        offer_last <= other_pick;
+      end else if (!refused) begin
+        offer_slot <= same_slot;
+      end
+    end
+  end
+
+  assign read_slot = offer_held ? offer_slot : '0;
 
   always_comb begin
     offer_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (read_slot[e])
+      if (offer_slot[e])
         offer_data = offer_data | {entry_op[e], 3'(PORT), entry_txn[e], entry_address[e]};
     end
   end
 
-  assign offer_valid       = |candidate;
-  assign offer_destination = pick;
+  assign offer_valid       = offer_held;
+  assign offer_destination = offer_last;
 
   // ------------------------------------------------------------------------
   // Acknowledgment queue
@@ -206,8 +282,9 @@ module jdir_rx_port
   logic [$clog2(RX_ACK_CREDITS+1)-1:0] ack_count;
 
   jdir_bypass_fifo #(
-    .WIDTH (8),
-    .DEPTH (RX_ACK_CREDITS)
+    .WIDTH        (8),
+    .DEPTH        (RX_ACK_CREDITS),
+    .CONTROL_BITS (8)
   ) u_ack_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -230,6 +307,8 @@ module jdir_rx_port
   logic       request_freed;
   logic       request_taken;
   logic       ack_freed;
+  logic [2:0] ack_owed_kept;
+  logic [2:0] ack_owed_popped;
   logic       unused_count;
 
   assign unused_count = ^ack_count;
@@ -237,10 +316,14 @@ module jdir_rx_port
   // A bad opcode returns the credit of the class named by its bit 3. A taken
   // request is counted a cycle late to keep the accept off the counter path.
   assign request_freed = bad_opcode && !opcode[3];
-  assign ack_freed     = ack_pop || (bad_opcode && opcode[3]);
+  assign ack_freed     = bad_opcode && opcode[3];
 
   assign request_credit_out = sweep_done && (request_owed != '0);
   assign ack_credit_out     = sweep_done && (ack_owed != '0);
+
+  // Both next counts are ready before the late pop picks one
+  assign ack_owed_kept   = ack_owed + 3'(ack_freed) - 3'(ack_credit_out);
+  assign ack_owed_popped = ack_owed_kept + 3'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -251,7 +334,7 @@ module jdir_rx_port
     end else begin
       request_taken <= offer_valid && offer_accept;
       request_owed  <= request_owed + 4'(request_freed) + 4'(request_taken) - 4'(request_credit_out);
-      ack_owed      <= ack_owed + 3'(ack_freed) - 3'(ack_credit_out);
+      ack_owed      <= ack_pop ? ack_owed_popped : ack_owed_kept;
       rx_credit     <= {ack_credit_out, request_credit_out};
     end
   end

@@ -448,8 +448,9 @@ module jdir_top
     assign port = PORTS'(1) << rsp_data[s][RSP_CHIPLET_LSB +: 3];
 
     jdir_bypass_fifo #(
-      .WIDTH (PORTS + RSP_BITS),
-      .DEPTH (RSP_BUFFER_DEPTH)
+      .WIDTH        (PORTS + RSP_BITS),
+      .DEPTH        (RSP_BUFFER_DEPTH),
+      .CONTROL_BITS (PORTS)
     ) u_fifo (
       .clk        (core_clk),
       .rst_n      (top_rst_n),

@@ -26,16 +26,22 @@ module jdir_tx_port
 );
 
   logic [3:0] credit;
+  logic [3:0] credit_kept;
+  logic [3:0] credit_sent;
 
-  assign ready = (credit != 4'd0);
+  // Both next counts are ready before the late send picks one
+  assign credit_kept = credit + 4'(tx_credit);
+  assign credit_sent = credit_kept - 4'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit        <= 4'd0;
+      ready         <= 1'b0;
       tx_valid      <= 1'b0;
       release_valid <= 1'b0;
     end else begin
-      credit        <= credit + 4'(tx_credit) - 4'(send);
+      credit        <= send ? credit_sent : credit_kept;
+      ready         <= send ? (credit_sent != 4'd0) : (credit_kept != 4'd0);
       tx_valid      <= send;
       release_valid <= send && send_release;
     end
