@@ -8,9 +8,17 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.909, "target_ns": 0.909}
+    {
+      "port": "clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "jdir_tb",
     "instance": "dut.u_bank0",
@@ -34,17 +42,27 @@
       "+test=collisions",
       "+test=ecc",
       "+test=credits",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2 +pool=victim",
+      "+test=random +seed=4 +pool=victim"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/jdir_ref_model.sv",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/jdir_bank/settings.mk",
-    "sdc": ["constraints/jdir_bank/flow.sdc"]
+    "sdc": [
+      "constraints/jdir_bank/flow.sdc"
+    ]
   },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

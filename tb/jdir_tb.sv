@@ -1,0 +1,1360 @@
+// ============================================================================
+// jdir_tb.sv : self-checking testbench of jdir_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module jdir_tb;
+
+  import jdir_pkg::*;
+  import jdir_ref_model_pkg::*;
+  import jdir_chiplet_pkg::*;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  logic clk       = 1'b0;
+  logic shift_clk = 1'b0;
+  logic tck       = 1'b0;
+  bit   clk_run   = 1'b0;
+  bit   shift_run = 1'b0;
+  bit   tck_run   = 1'b0;
+  real  period_ns = 0.909;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      if (clk_run || clk)
+        clk = ~clk;
+    end
+  end
+
+  initial forever begin
+    #2.5;
+    if (shift_run || shift_clk)
+      shift_clk = ~shift_clk;
+  end
+
+  // tck is asynchronous, so it starts off the clk grid
+  initial begin
+    #3.7;
+    forever begin
+      #10.0;
+      if (tck_run || tck)
+        tck = ~tck;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic            rst_n = 1'b1;
+  logic [95:0]     rx_flit   [PORTS];
+  logic            rx_valid  [PORTS];
+  logic [1:0]      rx_credit [PORTS];
+  logic [95:0]     tx_flit   [PORTS];
+  logic            tx_valid  [PORTS];
+  logic            tx_credit [PORTS];
+  logic [1087:0]   pt_in;
+  logic [1087:0]   pt_out;
+  logic            tap_tdi;
+  logic            tap_tdo;
+  logic            tap_capture;
+  logic            tap_shift;
+  logic            tap_update;
+  logic            tap_select;
+  logic            tap_reset;
+  logic [59:0]     scan_in;
+  logic [59:0]     scan_out;
+
+  jdir_top dut (
+    .clk         (clk),
+    .shift_clk   (shift_clk),
+    .tck         (tck),
+    .rst_n       (rst_n),
+    .rx0_flit    (rx_flit[0]),   .rx0_valid (rx_valid[0]), .rx0_credit (rx_credit[0]),
+    .rx1_flit    (rx_flit[1]),   .rx1_valid (rx_valid[1]), .rx1_credit (rx_credit[1]),
+    .rx2_flit    (rx_flit[2]),   .rx2_valid (rx_valid[2]), .rx2_credit (rx_credit[2]),
+    .rx3_flit    (rx_flit[3]),   .rx3_valid (rx_valid[3]), .rx3_credit (rx_credit[3]),
+    .rx4_flit    (rx_flit[4]),   .rx4_valid (rx_valid[4]), .rx4_credit (rx_credit[4]),
+    .rx5_flit    (rx_flit[5]),   .rx5_valid (rx_valid[5]), .rx5_credit (rx_credit[5]),
+    .rx6_flit    (rx_flit[6]),   .rx6_valid (rx_valid[6]), .rx6_credit (rx_credit[6]),
+    .rx7_flit    (rx_flit[7]),   .rx7_valid (rx_valid[7]), .rx7_credit (rx_credit[7]),
+    .tx0_flit    (tx_flit[0]),   .tx0_valid (tx_valid[0]), .tx0_credit (tx_credit[0]),
+    .tx1_flit    (tx_flit[1]),   .tx1_valid (tx_valid[1]), .tx1_credit (tx_credit[1]),
+    .tx2_flit    (tx_flit[2]),   .tx2_valid (tx_valid[2]), .tx2_credit (tx_credit[2]),
+    .tx3_flit    (tx_flit[3]),   .tx3_valid (tx_valid[3]), .tx3_credit (tx_credit[3]),
+    .tx4_flit    (tx_flit[4]),   .tx4_valid (tx_valid[4]), .tx4_credit (tx_credit[4]),
+    .tx5_flit    (tx_flit[5]),   .tx5_valid (tx_valid[5]), .tx5_credit (tx_credit[5]),
+    .tx6_flit    (tx_flit[6]),   .tx6_valid (tx_valid[6]), .tx6_credit (tx_credit[6]),
+    .tx7_flit    (tx_flit[7]),   .tx7_valid (tx_valid[7]), .tx7_credit (tx_credit[7]),
+    .pt_in       (pt_in),
+    .pt_out      (pt_out),
+    .tap_tdi     (tap_tdi),
+    .tap_tdo     (tap_tdo),
+    .tap_capture (tap_capture),
+    .tap_shift   (tap_shift),
+    .tap_update  (tap_update),
+    .tap_select  (tap_select),
+    .tap_reset   (tap_reset),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Models
+  // ==========================================================================
+
+  jdir_ref_model model;
+  jdir_chiplet   chip [PORTS];
+  string         test_name = "workload";
+  int            seed      = 1;
+  longint        cycle      = 0;
+  longint        max_cycles = 200000;
+
+  // Channel driver and monitor state
+  bit            stray_enable  = 1'b0;
+  int            reset_low     = 0;
+  int            since_release = 0;
+  bit            sweep_seen    = 1'b0;
+  bit            reset_acted   = 1'b0;
+  int            pt_good       = 0;
+  logic [1087:0] pt_last       = '0;
+  logic [95:0]   next_rx_flit   [PORTS];
+  logic          next_rx_valid  [PORTS];
+  logic          next_tx_credit [PORTS];
+  logic [1087:0] next_pt_in;
+
+  initial begin
+    model = new();
+    for (int i = 0; i < PORTS; i++)
+      chip[i] = new(i, model);
+  end
+
+  function void fail(string message);
+    model.fail(message);
+  endfunction
+
+  // ==========================================================================
+  // Test register
+  // ==========================================================================
+
+  // Bench copy of the update stage: every mode the bench sets goes through it
+  bit [2:0] mode_model = 3'b000;
+  bit       tdo_check  = 1'b0;
+
+  // A mode changes only while clk and shift_clk are both stopped low
+  always @(mode_model) begin
+    assert (!clk_run && !shift_run && clk === 1'b0 && shift_clk === 1'b0)
+      else begin
+        $error("mode changed to %b while clk or shift_clk runs", mode_model);
+        fail("mode changed while clk or shift_clk runs");
+      end
+  end
+
+  always @(tap_tdo) begin
+    if (tdo_check && tap_reset === 1'b0 && tck !== 1'b0)
+      fail("tap_tdo changed while tck was high");
+  end
+
+  // The test register inputs change 2 ns after the rising edge of tck, as
+  // from a controller, so that no input changes on an edge the block samples.
+  task automatic tap_access(input bit [7:0] shift_data, output bit [7:0] captured);
+    @(posedge tck);
+    #2.0;
+    tap_select  = 1'b1;
+    tap_capture = 1'b1;
+    @(posedge tck);
+    #2.0;
+    tap_capture = 1'b0;
+    tap_shift   = 1'b1;
+    tap_tdi     = shift_data[0];
+    for (int i = 0; i < TEST_REGISTER_BITS; i++) begin
+      @(posedge tck);
+      captured[i] = tap_tdo;
+      #2.0;
+      if (i < TEST_REGISTER_BITS - 1) begin
+        tap_tdi = shift_data[i + 1];
+      end else begin
+        tap_shift  = 1'b0;
+        tap_update = 1'b1;
+      end
+    end
+    @(negedge tck);
+    mode_model = shift_data[2:0];
+    @(posedge tck);
+    #2.0;
+    tap_update = 1'b0;
+    tap_select = 1'b0;
+  endtask
+
+  // Shift without capture or update, so the last value comes back out
+  task automatic tap_shift_through(input bit [7:0] shift_data, output bit [7:0] shifted);
+    @(posedge tck);
+    #2.0;
+    tap_select = 1'b1;
+    tap_shift  = 1'b1;
+    tap_tdi    = shift_data[0];
+    for (int i = 0; i < TEST_REGISTER_BITS; i++) begin
+      @(posedge tck);
+      shifted[i] = tap_tdo;
+      #2.0;
+      if (i < TEST_REGISTER_BITS - 1)
+        tap_tdi = shift_data[i + 1];
+    end
+    tap_shift  = 1'b0;
+    tap_select = 1'b0;
+  endtask
+
+  task automatic tap_expect(input bit [7:0] shift_data, input bit [7:0] expected, input bit [7:0] mask, input string what);
+    bit [7:0] captured;
+    tap_access(shift_data, captured);
+    if ((captured & mask) !== (expected & mask))
+      fail($sformatf("%s: test register captured %b, expected %b under mask %b", what, captured, expected, mask));
+  endtask
+
+  task automatic pulse_tap_reset(real length_ns);
+    tap_reset = 1'b1;
+    mode_model = 3'b000;
+    #(length_ns);
+    tap_reset = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Clock control
+  // ==========================================================================
+
+  task automatic stop_clocks();
+    clk_run   = 0;
+    shift_run = 0;
+    pt_good   = 0;
+    wait (clk === 1'b0 && shift_clk === 1'b0);
+    #6.0;
+  endtask
+
+  task automatic start_clk();
+    clk_run = 1;
+    repeat (2) @(posedge clk);
+  endtask
+
+  task automatic set_mode(bit [2:0] mode);
+    bit [7:0] captured;
+    stop_clocks();
+    tap_access({5'b00000, mode}, captured);
+  endtask
+
+  // ==========================================================================
+  // Channel driver, reset monitor and pass-through check
+  // ==========================================================================
+
+  // Inputs change a fifth of a period after the rising edge of clk. Clocks
+  // that the block derives through cells rise a delta later than clk, so an
+  // input changed on the edge itself could be taken one cycle early.
+  always @(posedge clk) begin
+    #(period_ns / 5.0);
+    for (int i = 0; i < PORTS; i++) begin
+      rx_valid[i]  = next_rx_valid[i];
+      rx_flit[i]   = next_rx_flit[i];
+      tx_credit[i] = next_tx_credit[i];
+    end
+    pt_in = next_pt_in;
+  end
+
+  function bit partner_reset();
+    return rst_n !== 1'b1 && !mode_model[1];
+  endfunction
+
+  always @(posedge clk) begin
+    bit any_output;
+    bit any_credit;
+    bit in_reset;
+
+    cycle++;
+    model.cycle = cycle;
+    in_reset    = partner_reset();
+
+    for (int i = 0; i < PORTS; i++)
+      chip[i].clock(cycle, in_reset, rx_credit[i], tx_valid[i] === 1'b1, tx_flit[i]);
+
+    // No flit and no credit in reset and during the sweep
+    any_output = 0;
+    any_credit = 0;
+    for (int i = 0; i < PORTS; i++) begin
+      any_output |= (tx_valid[i] === 1'b1);
+      any_credit |= (rx_credit[i] !== 2'b00);
+    end
+    if (!mode_model[1]) begin
+      if (rst_n !== 1'b1) begin
+        reset_low++;
+        since_release = 0;
+        sweep_seen    = 0;
+        if (reset_low >= 5)
+          reset_acted = 1;
+        if (reset_low >= 6 && (any_output || any_credit))
+          for (int i = 0; i < PORTS; i++)
+            if (tx_valid[i] !== 1'b0 || rx_credit[i] !== 2'b00)
+              fail($sformatf("channel %0d: tx_valid %b, rx_credit %b while rst_n is low", i, tx_valid[i], rx_credit[i]));
+      end else if (reset_acted && !sweep_seen) begin
+        reset_low = 0;
+        since_release++;
+        if (any_output)
+          fail("flit before the sweep ended");
+        if (any_credit) begin
+          sweep_seen = 1;
+          if (since_release < 256)
+            fail($sformatf("first credit %0d cycles after rst_n rose, before a 256-cycle sweep", since_release));
+        end else if (since_release > 320)
+          fail("no credit 320 cycles after rst_n rose");
+      end
+    end
+
+    // Inputs for the next edge
+    for (int i = 0; i < PORTS; i++) begin
+      if (stray_enable && (in_reset || (!sweep_seen && since_release < 240))) begin
+        next_rx_valid[i]  = 1'($urandom);
+        next_rx_flit[i]   = request_flit(OP_READ, 8'hEE, 42'({$urandom, $urandom}));
+        next_tx_credit[i] = (rst_n !== 1'b1) && 1'($urandom);
+      end else begin
+        next_rx_valid[i]  = chip[i].out_valid;
+        next_rx_flit[i]   = chip[i].out_flit;
+        next_tx_credit[i] = chip[i].out_credit;
+      end
+    end
+
+    // Pass-through bus, one clk stage
+    if (rst_n === 1'b1 && !mode_model[1] && sweep_seen)
+      pt_good++;
+    else
+      pt_good = 0;
+    if (pt_good > 2 && pt_out !== pt_last)
+      fail("pt_out is not pt_in of the previous cycle");
+    pt_last = pt_in;
+    for (int w = 0; w < 34; w++)
+      next_pt_in[32*w +: 32] = $urandom;
+
+    // Watchdog
+    if (model.outstanding() == 0)
+      model.last_progress = cycle;
+    if (cycle - model.last_progress > 4000) begin
+      fail("no egress flit for 4000 cycles with requests outstanding");
+      dump_state();
+      finish_run();
+    end
+    if (cycle > max_cycles) begin
+      fail($sformatf("cycle limit %0d reached", max_cycles));
+      finish_run();
+    end
+  end
+
+  function void dump_state();
+    for (int i = 0; i < PORTS; i++)
+      $display("NOTE chiplet %0d: queue %0d, acks %0d, request credits %0d, ack credits %0d, egress used %0d, block credits %0d, pending %0d",
+               i, chip[i].queue.size(), chip[i].acks.size(), chip[i].request_credits, chip[i].ack_credits,
+               chip[i].egress_used, chip[i].block_credits, model.chiplet_outstanding(i));
+    model.dump();
+  endfunction
+
+  // Time limit for stretches with clk stopped
+  initial begin
+    #5_000_000;
+    fail("time limit reached");
+    finish_run();
+  end
+
+  // ==========================================================================
+  // Traffic generators
+  // ==========================================================================
+
+  localparam int GEN_OFF      = 0;
+  localparam int GEN_WORKLOAD = 1;
+  localparam int GEN_RANDOM   = 2;
+
+  int        generator    = GEN_OFF;
+  int        gen_depth    = 4;
+  int        gen_rate     = 100;
+  int        gen_left     = 0;
+  bit [41:0] pool [$];
+  bit [41:0] workload_lines [TOTAL_SUBBANKS][$];
+  int        workload_next  [TOTAL_SUBBANKS];
+  bit [7:0]  gen_chiplets  = 8'hFF;
+
+  function automatic bit [41:0] random_line();
+    return {$urandom, $urandom};
+  endfunction
+
+  function automatic bit [3:0] pick_op(int c, bit [41:0] line);
+    int roll;
+    roll = $urandom_range(99, 0);
+    if (chip[c].busy(line))
+      return OP_IOREAD;
+    case (model.holds(c, line))
+      2'd0:    return roll < 55 ? OP_READ : roll < 85 ? OP_WRITE : OP_IOREAD;
+      2'd1:    return roll < 40 ? OP_WRITE : roll < 75 ? OP_EVICT : roll < 90 ? OP_IOREAD : OP_READ;
+      default: return roll < 50 ? OP_EVICT : roll < 80 ? OP_IOREAD : OP_READ;
+    endcase
+  endfunction
+
+  always @(posedge clk) begin
+    case (generator)
+
+      GEN_WORKLOAD: begin
+        int lowest;
+        lowest = 1 << 30;
+        for (int c = 0; c < PORTS; c++)
+          if (chip[c].queue.size() < lowest)
+            lowest = chip[c].queue.size();
+        if (lowest < gen_depth) begin
+          int order [TOTAL_SUBBANKS];
+          for (int s = 0; s < TOTAL_SUBBANKS; s++)
+            order[s] = s;
+          for (int s = TOTAL_SUBBANKS - 1; s > 0; s--) begin
+            int j;
+            int t;
+            j        = $urandom_range(s, 0);
+            t        = order[s];
+            order[s] = order[j];
+            order[j] = t;
+          end
+          for (int c = 0; c < PORTS; c++) begin
+            int        s;
+            bit [41:0] line;
+            s    = order[c % TOTAL_SUBBANKS];
+            line = workload_lines[s][workload_next[s]];
+            workload_next[s] = (workload_next[s] + 1) % workload_lines[s].size();
+            chip[c].push(request_flit($urandom_range(1, 0) ? OP_READ : OP_IOREAD, 8'h00, line));
+          end
+        end
+      end
+
+      GEN_RANDOM: begin
+        for (int c = 0; c < PORTS; c++) begin
+          if (gen_chiplets[c] && gen_left > 0 && chip[c].queue.size() < gen_depth
+              && $urandom_range(99, 0) < gen_rate && pool.size() != 0) begin
+            bit [41:0] line;
+            bit [3:0]  op;
+            if ($urandom_range(99, 0) < 5) begin
+              line = random_line();
+              op   = OP_IOREAD;
+            end else begin
+              line = pool[$urandom_range(pool.size() - 1, 0)];
+              op   = pick_op(c, line);
+            end
+            chip[c].push(request_flit(op, 8'h00, line));
+            gen_left--;
+          end
+        end
+      end
+
+      default: ;
+    endcase
+  end
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  task automatic tick(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit all_idle();
+    for (int i = 0; i < PORTS; i++)
+      if (!chip[i].idle() || chip[i].egress_used != 0)
+        return 0;
+    return model.outstanding() == 0;
+  endfunction
+
+  task automatic wait_idle(int limit = 30000);
+    int waited;
+    waited = 0;
+    while (!all_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles (%0d outstanding)", limit, model.outstanding()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic issue(int c, bit [3:0] op, bit [41:0] line, longint not_before = 0);
+    chip[c].push(request_flit(op, 8'h00, line), not_before);
+  endtask
+
+  task automatic wait_config(int c);
+    int waited;
+    waited = 0;
+    while (chip[c].queue.size() != 0 || model.config_outstanding(c)) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 10000) begin
+        fail("configuration access did not complete");
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic cfg_write(int c, bit [7:0] register, bit [31:0] data);
+    chip[c].push(config_flit(OP_CFG_WRITE, register, data));
+    wait_config(c);
+  endtask
+
+  task automatic cfg_read(int c, bit [7:0] register, output bit [31:0] data);
+    chip[c].push(config_flit(OP_CFG_READ, register, 32'h0));
+    wait_config(c);
+    data = model.last_read;
+  endtask
+
+  task automatic wait_credits();
+    int waited;
+    waited = 0;
+    forever begin
+      bit done;
+      done = 1;
+      for (int i = 0; i < PORTS; i++)
+        if (chip[i].credits_received < RX_REQUEST_CREDITS || chip[i].ack_credits_received < RX_ACK_CREDITS)
+          done = 0;
+      if (done)
+        break;
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail("initial credits did not arrive");
+        finish_run();
+      end
+    end
+  endtask
+
+  // rst_n low for the given number of clk cycles, then the sweep
+  task automatic apply_reset(int length = 16, bit wait_sweep = 1);
+    @(negedge clk);
+    rst_n = 1'b0;
+    model.reset();
+    repeat (length) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    if (wait_sweep)
+      wait_credits();
+  endtask
+
+  function automatic bit [41:0] line_of(int subbank, int set, int tag, int line);
+    bit [41:0] address;
+    address = {make_region(subbank % TOTAL_SUBBANKS, set, tag), 4'(line)};
+    if (subbank_of(address) != SUBBANK_BITS'(subbank % TOTAL_SUBBANKS) || address[11:4] != 8'(set))
+      fail($sformatf("address %h misses sub-bank %0d set %0d", address, subbank, set));
+    return address;
+  endfunction
+
+  function automatic bit [41:0] region_base(bit [41:0] line);
+    return {line[41:4], 4'h0};
+  endfunction
+
+  // ==========================================================================
+  // Run end
+  // ==========================================================================
+
+  task automatic finish_run();
+    $display("SUMMARY test=%s seed=%0d cycles=%0d requests=%0d responses=%0d invalidations=%0d acks=%0d exact=%0d latency=%0d errors=%0d",
+             test_name, seed, cycle, model.requests, model.responses, model.invalidations, model.acks,
+             model.exact_checks, model.latency_checks, model.errors);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ---------------------------------------------------------------- test steps
+  task automatic wait_chip_done(int c, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (chip[c].queue.size() != 0 || model.chiplet_outstanding(c) != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("chiplet %0d requests did not complete in %0d cycles", c, limit));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic run_random_traffic(int count, int rate = 60, int depth = 3);
+    int waited;
+    generator = GEN_RANDOM;
+    gen_left  = count;
+    gen_rate  = rate;
+    gen_depth = depth;
+    waited    = 0;
+    while (gen_left > 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 50 * count + 1000) begin
+        fail("random traffic stalled");
+        finish_run();
+      end
+    end
+    generator = GEN_OFF;
+  endtask
+
+  function automatic void exact_pool(int regions, int lines);
+    pool.delete();
+    for (int r = 0; r < regions; r++)
+      for (int l = 0; l < lines; l++)
+        pool.push_back(line_of((3 * r) % TOTAL_SUBBANKS, 17 * r + 1, 5, l));
+  endfunction
+
+  // ---------------------------------------------------------------- workload
+  task automatic test_workload();
+    int        regions;
+    int        window;
+    longint    responses;
+    longint    rows;
+    bit [41:0] lines [$];
+
+    regions = 16;
+    window  = 2000;
+    void'($value$plusargs("window=%d", window));
+
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      workload_lines[s].delete();
+      workload_next[s] = 0;
+      for (int l = 0; l < 2; l++)
+        for (int k = 0; k < regions; k++)
+          workload_lines[s].push_back(line_of(s, k * TOTAL_SUBBANKS + s, 1, 8 * l));
+    end
+
+    // Warm-up: every chiplet shares every line
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int i = 0; i < workload_lines[s].size(); i++)
+        lines.push_back(workload_lines[s][i]);
+    for (int c = 0; c < PORTS; c++) begin
+      lines.shuffle();
+      foreach (lines[i])
+        issue(c, OP_READ, lines[i]);
+    end
+    wait_idle();
+
+    // Steady window at full rate
+    generator = GEN_WORKLOAD;
+    gen_depth = 4;
+    tick(300);
+    responses = model.responses;
+    rows      = model.rows;
+    tick(window);
+    responses = model.responses - responses;
+    rows      = model.rows - rows;
+    generator = GEN_OFF;
+    wait_idle();
+
+    if (rows != 0)
+      fail($sformatf("workload lookups changed %0d rows", rows));
+    $display("FIGURE lookups_per_kcycle %0d", responses * 1000 / window);
+    $display("FIGURE subbanks %0d", TOTAL_SUBBANKS);
+  endtask
+
+  // ---------------------------------------------------------------- mixed
+  task automatic test_mixed();
+    int     window;
+    longint responses;
+    longint rows;
+
+    window = 3000;
+    void'($value$plusargs("window=%d", window));
+    pool.delete();
+    for (int r = 0; r < 192; r++) begin
+      bit [37:0] region;
+      region = {$urandom, $urandom};
+      for (int l = 0; l < 4; l++)
+        pool.push_back({region, 4'($urandom_range(15, 0))});
+    end
+
+    generator = GEN_RANDOM;
+    gen_left  = 1 << 30;
+    gen_rate  = 100;
+    gen_depth = 6;
+    tick(500);
+    responses = model.responses;
+    rows      = model.rows;
+    tick(window);
+    responses = model.responses - responses;
+    rows      = model.rows - rows;
+    generator = GEN_OFF;
+    wait_idle();
+
+    $display("FIGURE lookups_per_kcycle %0d", responses * 1000 / window);
+    $display("FIGURE subbanks %0d", TOTAL_SUBBANKS);
+    $display("FIGURE rows_written_per_kcycle %0d", rows * 1000 / window);
+    $display("FIGURE rows_per_lookup %0.3f", real'(rows) / real'(responses));
+  endtask
+
+  // ---------------------------------------------------------------- random
+  task automatic test_random();
+    string kind;
+    int    count;
+    kind  = "exact";
+    count = 5000;
+    void'($value$plusargs("pool=%s", kind));
+    void'($value$plusargs("count=%d", count));
+
+    if (kind == "victim") begin
+      pool.delete();
+      for (int r = 0; r < 6; r++)
+        for (int l = 0; l < 4; l++)
+          pool.push_back(line_of(3, 77, 2 + r, l));
+    end else begin
+      exact_pool(4, 4);
+    end
+
+    for (int c = 0; c < PORTS; c++) begin
+      chip[c].egress_size     = $urandom_range(15, 4);
+      chip[c].consume_percent = $urandom_range(100, 30);
+      chip[c].ack_delay_max   = $urandom_range(8, 0);
+    end
+    apply_reset(16);
+
+    run_random_traffic(count, 60, 3);
+    wait_idle();
+    $display("NOTE exact outcome checks %0d, merges %0d, splits %0d", model.exact_checks,
+             model.directory.merges, model.directory.splits);
+  endtask
+
+  // ---------------------------------------------------------------- collisions
+  task automatic latency_test();
+    bit [41:0] a;
+    bit [41:0] b;
+    a = line_of(1, 200, 9, 0);
+    b = line_of(6, 201, 9, 3);
+    model.latency_check = 1;
+    issue(0, OP_READ,   a);       wait_idle(); tick(30);
+    issue(1, OP_READ,   a);       wait_idle(); tick(30);
+    issue(2, OP_IOREAD, a);       wait_idle(); tick(30);
+    issue(3, OP_WRITE,  a + 1);   wait_idle(); tick(40);
+    issue(4, OP_WRITE,  a);       wait_idle(); tick(40);
+    issue(5, OP_READ,   b);       wait_idle(); tick(30);
+    issue(4, OP_EVICT,  a);       wait_idle(); tick(30);
+    issue(6, OP_IOREAD, a + 1);   wait_idle(); tick(30);
+    issue(7, OP_CFG_READ, 42'h0); wait_idle(); tick(10);
+    model.latency_check = 0;
+  endtask
+
+  task automatic dr2_full_table();
+    bit [41:0] r;
+    r = line_of(2, 30, 11, 0);
+    for (int c = 1; c < CHIPLETS; c++)
+      issue(c, OP_READ, r);
+    wait_idle();
+    for (int c = 0; c < CHIPLETS; c++)
+      chip[c].ack_delay_max = 40;
+    issue(0, OP_WRITE, r);
+    for (int i = 0; i < 21; i++)
+      issue(1 + i % 7, (i % 3 == 0) ? OP_IOREAD : OP_READ, {r[41:4], 4'(1 + i % 15)});
+    for (int i = 0; i < 10; i++)
+      issue(i % 8, OP_READ, line_of(2, 31 + i, 11, 0));
+    wait_idle();
+    for (int c = 0; c < CHIPLETS; c++)
+      chip[c].ack_delay_max = 0;
+  endtask
+
+  task automatic dr3_split_merge();
+    for (int offset = 0; offset < 6; offset++) begin
+      bit [41:0] r;
+      longint    start;
+      r = line_of(4, 40, 12, 0);
+      for (int l = 0; l < 3; l++) begin
+        issue(2, OP_READ, r + l);
+        issue(3, OP_READ, r + l);
+      end
+      wait_idle();
+
+      // Write to a line of a region being split
+      start = cycle + 4;
+      chip[4].push(request_flit(OP_WRITE, 8'h00, r + 3), start);
+      chip[5].push(request_flit(OP_WRITE, 8'h00, r), start + offset);
+      wait_idle();
+
+      // Requests during the merge
+      issue(5, OP_EVICT, r);
+      wait_idle();
+      start = cycle + 4;
+      chip[4].push(request_flit(OP_EVICT, 8'h00, r + 3), start);
+      chip[6].push(request_flit(OP_WRITE, 8'h00, r + 1), start + offset);
+      chip[7].push(request_flit(OP_READ, 8'h00, r + 2), start + offset + 1);
+      wait_idle();
+      apply_reset(16);
+    end
+  endtask
+
+  task automatic dr4_victim_write();
+    for (int offset = 0; offset < 4; offset++) begin
+      bit [41:0] way [4];
+      bit [41:0] miss;
+      longint    start;
+      for (int i = 0; i < 4; i++) begin
+        way[i] = line_of(5, 60, 20 + i, 0);
+        issue(2, OP_READ, way[i]);
+        issue(5, OP_READ, way[i]);
+      end
+      miss = line_of(5, 60, 30, 0);
+      wait_idle();
+      start = cycle + 4;
+      chip[6].push(request_flit(OP_READ, 8'h00, miss), start);
+      for (int i = 0; i < 4; i++)
+        chip[1].push(request_flit(OP_WRITE, 8'h00, way[i]), start + offset);
+      wait_idle();
+      apply_reset(16);
+    end
+  endtask
+
+  task automatic dr6_withheld_grant();
+    bit [41:0] r;
+    r = line_of(6, 70, 21, 5);
+    chip[2].hold_egress = 1;
+    for (int i = 0; i < chip[2].egress_size; i++)
+      issue(2, OP_IOREAD, line_of(6, 71 + i, 21, 0));
+    tick(60);
+    issue(2, OP_READ, r);
+    tick(30);
+    issue(3, OP_WRITE, r);
+    tick(150);
+    if (model.chiplet_outstanding(3) == 0)
+      fail("WRITE was granted while the earlier grant of its line waited for egress credits");
+    chip[2].hold_egress = 0;
+    wait_idle();
+  endtask
+
+  task automatic case1_eviction_after_grant();
+    bit [41:0] way [5];
+    for (int i = 0; i < 5; i++)
+      way[i] = line_of(7, 90, 40 + i, 0);
+    issue(2, OP_READ, way[0]);
+    for (int i = 1; i < 4; i++)
+      issue(4, OP_READ, way[i]);
+    wait_idle();
+    chip[2].hold_acks = 1;
+    issue(1, OP_WRITE, way[0]);
+    tick(30);
+    for (int i = 1; i < 4; i++)
+      issue(5, OP_READ, way[i]);
+    wait_chip_done(5);
+    issue(6, OP_READ, way[4]);
+    wait_chip_done(6);
+    if (model.chiplet_outstanding(1) == 0)
+      fail("WRITE was granted before its acknowledgment");
+    chip[2].hold_acks = 0;
+    wait_idle();
+    issue(3, OP_READ, way[0]);
+    wait_idle();
+    apply_reset(16);
+  endtask
+
+  task automatic case2_full_table_victim();
+    for (int variant = 0; variant < 2; variant++) begin
+      bit [41:0] way [4];
+      bit [41:0] shared [15];
+      bit [41:0] miss;
+      longint    start;
+      for (int i = 0; i < 4; i++) begin
+        way[i] = line_of(1, 100, 50 + i, 0);
+        issue(4, OP_READ, way[i]);
+      end
+      for (int i = 0; i < 15; i++) begin
+        shared[i] = line_of(1, 110 + i, 51, 0);
+        issue(2, OP_READ, shared[i]);
+      end
+      miss = line_of(1, 100, 60, 0);
+      wait_idle();
+
+      chip[2].hold_acks = 1;
+      start = cycle + 4;
+      if (variant == 0) begin
+        chip[6].push(request_flit(OP_READ, 8'h00, miss), start);
+        for (int i = 0; i < 15; i++)
+          chip[i % 2].push(request_flit(OP_WRITE, 8'h00, shared[i]), start + 1);
+        wait_chip_done(6, 2000);
+      end else begin
+        for (int i = 0; i < 14; i++)
+          chip[i % 2].push(request_flit(OP_WRITE, 8'h00, shared[i]), start);
+        chip[6].push(request_flit(OP_READ, 8'h00, miss), start + 12);
+        wait_chip_done(6, 2000);
+      end
+      tick(100);
+      chip[2].hold_acks = 0;
+      wait_idle();
+      apply_reset(16);
+    end
+  endtask
+
+  task automatic case4_merge_neighbour();
+    for (int offset = 0; offset < 6; offset++) begin
+      bit [41:0] r;
+      bit [41:0] q [3];
+      longint    start;
+      r = line_of(3, 120, 70, 0);
+      for (int i = 0; i < 3; i++) begin
+        q[i] = line_of(3, 120, 71 + i, 0);
+        issue(1, OP_READ, q[i]);
+      end
+      issue(2, OP_READ, r);
+      issue(3, OP_READ, r);
+      wait_idle();
+      issue(4, OP_WRITE, r + 1);
+      wait_idle();
+
+      start = cycle + 4;
+      chip[4].push(request_flit(OP_EVICT, 8'h00, r + 1), start);
+      for (int i = 0; i < 3; i++)
+        chip[3].push(request_flit(OP_READ, 8'h00, q[i]), start + offset + i);
+      wait_idle();
+      for (int i = 0; i < 3; i++)
+        issue(5, OP_WRITE, q[i]);
+      wait_idle();
+      apply_reset(16);
+    end
+  endtask
+
+  task automatic test_collisions();
+    latency_test();
+    apply_reset(16);
+    dr2_full_table();
+    apply_reset(16);
+    dr3_split_merge();
+    dr4_victim_write();
+    dr6_withheld_grant();
+    apply_reset(16);
+    case1_eviction_after_grant();
+    case2_full_table_victim();
+    case4_merge_neighbour();
+  endtask
+
+  // ---------------------------------------------------------------- ECC
+  task automatic test_ecc();
+    bit [31:0] data;
+    bit [41:0] a;
+    bit [41:0] way [4];
+    bit [41:0] r;
+    int        subbank;
+
+    // Single error in the region store, corrected and written back
+    a       = line_of(2, 33, 80, 0);
+    subbank = 2;
+    cfg_write(0, CFG_INJECT, 32'(subbank));
+    cfg_read(0, CFG_INJECT, data);
+    issue(1, OP_WRITE, a);
+    wait_idle();
+    issue(3, OP_READ, a);
+    wait_idle();
+    issue(4, OP_IOREAD, a);
+    wait_idle();
+    model.corrected_min = 1;
+    model.corrected_max = 3;
+    cfg_read(0, CFG_ECC_CORRECTED, data);
+    cfg_write(0, CFG_ECC_CORRECTED, 32'h1);
+    cfg_read(0, CFG_ECC_CORRECTED, data);
+
+    // Double error in one way, then the other way of its row is written
+    for (int i = 0; i < 4; i++)
+      way[i] = line_of(5, 44, 81 + i, 0);
+    cfg_write(0, CFG_INJECT, 32'(5) | 32'h10);
+    issue(1, OP_WRITE, way[0]);
+    wait_idle();
+    model.poison(way[0][41:4]);
+    model.allow_error = 1;
+    model.uncorrectable_min = 1;
+    model.uncorrectable_max = 1000;
+    for (int i = 1; i < 4; i++) begin
+      issue(2, OP_WRITE, way[i]);
+      wait_idle();
+    end
+    cfg_read(0, CFG_ECC_UNCORRECTABLE, data);
+    cfg_write(0, CFG_ECC_UNCORRECTABLE, 32'h0);
+    model.uncorrectable_min = 1;
+    model.uncorrectable_max = 1000;
+    issue(4, OP_IOREAD, way[0]);
+    wait_idle();
+    cfg_read(0, CFG_ECC_UNCORRECTABLE, data);
+    model.allow_error = 0;
+    for (int i = 1; i < 4; i++) begin
+      issue(6, OP_READ, way[i]);
+      issue(7, OP_IOREAD, way[i]);
+    end
+    wait_idle();
+
+    // Double error in a line entry answers ERROR
+    r = line_of(0, 55, 82, 0);
+    issue(2, OP_READ, r);
+    issue(3, OP_READ, r);
+    wait_idle();
+    issue(4, OP_WRITE, r + 1);
+    wait_idle();
+    cfg_write(0, CFG_INJECT, 32'(0) | 32'h18);
+    issue(5, OP_READ, r + 5);
+    wait_idle();
+    model.poison(r[41:4]);
+    model.allow_error = 1;
+    model.errors_seen = 0;
+    issue(6, OP_READ, r + 5);
+    wait_idle();
+    if (model.errors_seen != 1)
+      fail($sformatf("%0d ERROR responses for a line entry with a double error, expected 1", model.errors_seen));
+    model.allow_error = 0;
+
+    // Single error in a line entry is corrected
+    r = line_of(7, 66, 83, 0);
+    issue(2, OP_READ, r);
+    issue(3, OP_READ, r);
+    wait_idle();
+    issue(4, OP_WRITE, r + 1);
+    wait_idle();
+    cfg_write(0, CFG_ECC_CORRECTED, 32'h0);
+    cfg_write(0, CFG_INJECT, 32'(7) | 32'h08);
+    issue(5, OP_READ, r + 5);
+    wait_idle();
+    issue(6, OP_READ, r + 5);
+    wait_idle();
+    issue(1, OP_IOREAD, r + 5);
+    wait_idle();
+    model.corrected_min = 1;
+    model.corrected_max = 3;
+    cfg_read(0, CFG_ECC_CORRECTED, data);
+
+    // Status flags in the test register
+    tap_expect(8'h00, 8'b0011_1000, 8'b1111_1111, "after ECC errors");
+  endtask
+
+  // ---------------------------------------------------------------- credits
+  task automatic test_credits();
+    bit [31:0] data;
+
+    // Every initial egress credit is used, up to 15. One chiplet at a time,
+    // because a response held at the top also holds back the responses
+    // behind it from the same sub-bank.
+    chip[3].egress_size = 4;
+    chip[5].egress_size = 15;
+    chip[3].hold_egress = 1;
+    chip[5].hold_egress = 1;
+    apply_reset(16);
+    for (int i = 0; i < 6; i++)
+      issue(3, OP_READ, line_of(i, 130 + i, 90, 0));
+    tick(200);
+    if (chip[3].flits_received != 4)
+      fail($sformatf("chiplet 3 with 4 egress credits received %0d flits", chip[3].flits_received));
+    chip[3].hold_egress = 0;
+    wait_idle();
+    for (int i = 0; i < 17; i++)
+      issue(5, OP_IOREAD, line_of(i % TOTAL_SUBBANKS, 140 + i, 91, 0));
+    tick(200);
+    if (chip[5].flits_received != 15)
+      fail($sformatf("chiplet 5 with 15 egress credits received %0d flits", chip[5].flits_received));
+    chip[5].hold_egress = 0;
+    wait_idle();
+
+    // Egress withheld under traffic, so ingress fills, then released
+    exact_pool(6, 4);
+    generator = GEN_RANDOM;
+    gen_left  = 1 << 30;
+    gen_rate  = 100;
+    gen_depth = 8;
+    tick(200);
+    for (int c = 0; c < PORTS; c++)
+      chip[c].hold_egress = 1;
+    tick(300);
+    for (int c = 0; c < PORTS; c++)
+      chip[c].hold_egress = 0;
+
+    // Configuration packets and bad opcodes in mid-traffic
+    gen_chiplets = 8'h7F;
+    for (int i = 0; i < 4; i++) begin
+      cfg_write(7, CFG_SCRATCH, $urandom);
+      cfg_read(7, CFG_SCRATCH, data);
+      cfg_read(7, CFG_ID, data);
+      cfg_read(7, CFG_STATUS, data);
+    end
+    cfg_write(7, CFG_ID, 32'h0);
+    cfg_read(7, CFG_ID, data);
+    cfg_write(7, 8'h07, 32'h1234_5678);
+    cfg_read(7, 8'h07, data);
+    cfg_read(7, 8'hFF, data);
+    chip[7].push(config_flit(4'h0, 8'h00, 32'h0));
+    chip[7].push(config_flit(4'h7, 8'h00, 32'h0));
+    chip[7].push(config_flit(4'h9, 8'h00, 32'h0));
+    chip[7].push(config_flit(4'hF, 8'h00, 32'h0));
+    tick(100);
+    generator = GEN_OFF;
+    gen_chiplets = 8'hFF;
+    wait_idle();
+    cfg_read(7, CFG_PROTOCOL_ERRORS, data);
+    cfg_write(7, CFG_PROTOCOL_ERRORS, 32'h0);
+    cfg_read(7, CFG_PROTOCOL_ERRORS, data);
+
+    // Protocol error counter saturates at 0xFFFF
+    for (int c = 0; c < PORTS; c++)
+      for (int i = 0; i < 8200; i++)
+        chip[c].push(config_flit((i % 2 == 0) ? 4'h0 : 4'hF, 8'h00, 32'h0));
+    wait_idle();
+    tick(20);
+    cfg_read(7, CFG_PROTOCOL_ERRORS, data);
+    cfg_write(7, CFG_PROTOCOL_ERRORS, 32'h0);
+    cfg_read(7, CFG_PROTOCOL_ERRORS, data);
+  endtask
+
+  // ---------------------------------------------------------------- test register
+  task automatic test_tap();
+    bit [7:0]  shifted;
+    bit [31:0] data;
+
+    // Capture after the sweep, then a shift through
+    repeat (4) @(posedge tck);
+    tap_expect(8'hA0, 8'b0000_1000, 8'hFF, "after the sweep");
+    tap_shift_through(8'h5C, shifted);
+    if (shifted !== 8'hA0)
+      fail($sformatf("test register shifted out %h, expected a0", shifted));
+
+    // Protocol error flag
+    chip[2].push(config_flit(4'hC, 8'h00, 32'h0));
+    wait_idle();
+    tick(20);
+    tap_expect(8'h00, 8'b0100_1000, 8'hFF, "after a bad opcode");
+    cfg_read(2, CFG_PROTOCOL_ERRORS, data);
+
+    // Capture mode holds rst_n off, so the block keeps its state
+    set_mode(3'b010);
+    start_clk();
+    tap_expect(8'h02, 8'b0100_1010, 8'hFF, "in capture mode");
+    @(negedge clk);
+    rst_n = 1'b0;
+    tick(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    tick(400);
+    issue(1, OP_READ, line_of(1, 9, 3, 0));
+    issue(2, OP_IOREAD, line_of(1, 9, 3, 0));
+    wait_idle();
+
+    // Back to functional mode, then a reset
+    set_mode(3'b000);
+    start_clk();
+    apply_reset(16);
+    tap_expect(8'h00, 8'b0000_1000, 8'hFF, "after rst_n");
+    exact_pool(4, 2);
+    run_random_traffic(200);
+    wait_idle();
+
+    // tap_reset with tck stopped returns the block to functional mode
+    set_mode(3'b111);
+    tck_run = 0;
+    wait (tck === 1'b0);
+    #7.0;
+    pulse_tap_reset(10.0);
+    #13.0;
+    tck_run = 1;
+    start_clk();
+    apply_reset(16);
+    tap_expect(8'h00, 8'b0000_1000, 8'hFF, "after tap_reset with tck stopped");
+    run_random_traffic(200);
+
+    // tap_reset in functional mode changes nothing in the clk domain
+    generator = GEN_RANDOM;
+    gen_left  = 300;
+    tick(50);
+    @(posedge tck);
+    #3.0;
+    pulse_tap_reset(20.0);
+    run_random_traffic(300);
+    wait_idle();
+    tap_expect(8'h00, 8'b0000_1000, 8'hFF, "after tap_reset in functional mode");
+  endtask
+
+  // ---------------------------------------------------------------- shift
+  task automatic test_shift();
+    int shifts;
+    shifts = 2000;
+    void'($value$plusargs("shifts=%d", shifts));
+    exact_pool(4, 4);
+    run_random_traffic(200);
+    wait_idle();
+
+    set_mode(3'b111);
+    shift_run = 1;
+    for (int i = 0; i < shifts; i++) begin
+      @(negedge shift_clk);
+      scan_in = {$urandom, $urandom};
+    end
+    stop_clocks();
+    scan_in = '0;
+    tap_expect(8'h00, 8'b0000_0111, 8'b0000_0111, "in shift mode");
+
+    start_clk();
+    apply_reset(16);
+    tap_expect(8'h00, 8'b0000_1000, 8'hFF, "after shift and rst_n");
+    run_random_traffic(300);
+    wait_idle();
+  endtask
+
+  // ---------------------------------------------------------------- resets
+  task automatic test_resets();
+    bit [7:0] captured;
+
+    // rst_n alone in mid-traffic, stray flits while in reset
+    exact_pool(4, 4);
+    stray_enable = 1;
+    for (int i = 0; i < 3; i++) begin
+      generator = GEN_RANDOM;
+      gen_left  = 1 << 30;
+      gen_rate  = 80;
+      gen_depth = 4;
+      tick(150 + 37 * i);
+      apply_reset(16 + i);
+      tick(100);
+      generator = GEN_OFF;
+      wait_idle();
+    end
+    stray_enable = 0;
+
+    // A request in the first cycle after the sweep
+    @(negedge clk);
+    rst_n = 1'b0;
+    model.reset();
+    tick(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    for (int c = 0; c < PORTS; c++)
+      issue(c, OP_READ, line_of(c, 150 + c, 92, 0));
+    wait_credits();
+    wait_idle();
+    for (int c = 0; c < PORTS; c++)
+      if (chip[c].first_send_cycle != chip[c].first_credit_cycle + 1)
+        fail($sformatf("chiplet %0d sent its first request at cycle %0d, first credit at %0d",
+                       c, chip[c].first_send_cycle, chip[c].first_credit_cycle));
+
+    // tap_reset alone at its minimum, tck stopped and running
+    tck_run = 0;
+    wait (tck === 1'b0);
+    generator = GEN_RANDOM;
+    gen_left  = 400;
+    tick(40);
+    pulse_tap_reset(10.0);
+    tck_run = 1;
+    tick(40);
+    @(posedge tck);
+    pulse_tap_reset(20.0);
+    run_random_traffic(400);
+    wait_idle();
+
+    // Both together at their minimum lengths, from functional mode
+    @(negedge clk);
+    rst_n = 1'b0;
+    model.reset();
+    tap_reset = 1'b1;
+    #20.0;
+    tap_reset = 1'b0;
+    tick(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_credits();
+    run_random_traffic(200);
+    wait_idle();
+
+    // Both together from capture mode, clocks stopped while the mode changes
+    set_mode(3'b010);
+    rst_n = 1'b0;
+    model.reset();
+    pulse_tap_reset(10.0);
+    start_clk();
+    tick(16);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_credits();
+    run_random_traffic(200);
+    wait_idle();
+
+    // rst_n in each cycle after an update and around a capture
+    for (int phase = 0; phase < 8; phase++) begin
+      fork
+        tap_access(8'h00, captured);
+        begin
+          wait (tap_update === 1'b1);
+          @(negedge tck);
+          tick(phase);
+          apply_reset(16, 0);
+        end
+      join
+      wait_credits();
+      issue(phase, OP_WRITE, line_of(phase, 160, 93, phase));
+      wait_idle();
+    end
+    for (int phase = 0; phase < 8; phase++) begin
+      fork
+        tap_access(8'h00, captured);
+        begin
+          tick(phase * 3);
+          apply_reset(16, 0);
+        end
+      join
+      if (captured[2:0] !== 3'b000 || captured[7] !== 1'b0 || ^captured === 1'bx)
+        fail($sformatf("capture around rst_n gave %b", captured));
+      wait_credits();
+      repeat (4) @(posedge tck);
+      tap_expect(8'h00, 8'b0000_1000, 8'hFF, "after rst_n around a capture");
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("max_cycles=%d", max_cycles));
+    void'($urandom(seed));
+
+    // Start with every clock stopped low and force the functional mode,
+    // because the update stage powers up in any state
+    tap_select  = 1'b0;
+    tap_capture = 1'b0;
+    tap_shift   = 1'b0;
+    tap_update  = 1'b0;
+    tap_tdi     = 1'b0;
+    scan_in     = '0;
+    pt_in       = '0;
+    next_pt_in  = '0;
+    for (int i = 0; i < PORTS; i++) begin
+      rx_valid[i]       = 1'b0;
+      rx_flit[i]        = '0;
+      tx_credit[i]      = 1'b0;
+      next_rx_valid[i]  = 1'b0;
+      next_rx_flit[i]   = '0;
+      next_tx_credit[i] = 1'b0;
+    end
+    // rst_n falls after time 0 so that asynchronous resets see an edge
+    #0.5;
+    rst_n = 1'b0;
+    #0.5;
+    pulse_tap_reset(10.0);
+    #5.0;
+    tck_run = 1;
+    start_clk();
+    apply_reset(20);
+    tdo_check = 1;
+
+    case (test_name)
+      "workload":   test_workload();
+      "mixed":      test_mixed();
+      "shift":      test_shift();
+      "resets":     test_resets();
+      "tap":        test_tap();
+      "collisions": test_collisions();
+      "ecc":        test_ecc();
+      "credits":    test_credits();
+      "random":     test_random();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle();
+    finish_run();
+  end
+
+endmodule
