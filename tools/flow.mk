@@ -1,0 +1,29 @@
+# ===========================================================================
+# flow.mk : tool commands of the synthesis and layout stages
+# ===========================================================================
+
+SYNTH_TOOL   ?= gatesyn
+LAYOUT_TOOL  ?= laypnr
+PICTURE_TOOL ?= openroad
+
+SYNTH_SCRIPT := $(ROOT)/tools/synth.tcl
+
+TASKSET := $(if $(CPU_LIST),taskset -c $(CPU_LIST))
+
+# ---------------------------------------------------------------- synthesis
+# The script reads RTL_FILES, LIB_FILES, SDC_FILE, TOP, THREADS and writes
+# NETLIST with a report beside it.
+run_synth = RTL_FILES="$(abspath $(RTL_FILES))" SYNTH_REPORT=$(B)/reports/1_synth.rpt \
+            TMPDIR=/tmp $(TASKSET) $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# ---------------------------------------------------------------- layout
+run_stage = $(TASKSET) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit \
+            $(FLOW_DIR)/common/stage.tcl
+
+# A script that loads the design itself, such as a level's abstract
+run_script = $(TASKSET) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -exit
+
+# ---------------------------------------------------------------- picture
+# The layout tool draws no picture, so the open OpenROAD reads the DEF.
+run_picture = QT_QPA_PLATFORM=offscreen $(TASKSET) $(PICTURE_TOOL) -threads $(THREADS) \
+              -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl
