@@ -1,0 +1,40 @@
+# ===========================================================================
+# platform.mk : ASAP7 library and macro view paths
+# ===========================================================================
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+
+# ---------------------------------------------------------------- views
+TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# RVT first, so its cells win where names collide in a tool's search order
+VT_LIST  ?= R L
+SC_LEFS  := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+vt_libs   = $(LIB_DIR)/asap7sc7p5t_AO_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)VT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)VT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)VT_SS_nldm_220123.lib
+CELL_LIBS := $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt)))
+
+# ---------------------------------------------------------------- macros
+# A macro that is a level of this design takes the views that its own build
+# writes (build/NAME/NAME.lef and NAME.lib). The others are the platform's.
+is_level   = $(wildcard $(FLOW_DIR)/$(1)/settings.mk)
+MACRO_LEFS = $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(ROOT)/build/$(m)/$(m).lef,$(PLATFORM_DIR)/lef/$(m).lef))
+MACRO_LIBS = $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(ROOT)/build/$(m)/$(m).lib,$(LIB_DIR)/$(m).lib))
+
+# Macro Liberty goes last, because the first file sets the time unit.
+LIB_FILES  = $(CELL_LIBS) $(MACRO_LIBS)
+
+# ---------------------------------------------------------------- cells
+# Cells that neither synthesis nor repair may use. DFFHQx4 has no scan twin.
+# The xp33 cells are too weak for the slow corner's wires, and the platform
+# bars the x1p5 NAND and NOR cells to ease congestion.
+DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *xp33_ASAP7_75t_* *x1p*_ASAP7_75t_*
+
+TAP_CELL     := TAPCELL_ASAP7_75t_R
+PORT_BUFFER  := BUFx4_ASAP7_75t_R
+PLACE_SITE   := asap7sc7p5t
