@@ -222,4 +222,13 @@ exist yet is marked planned.
        stage 5 with the same bypass as a request, so the other way is
        current when it is written.
      - ``+test=collisions`` (merge while the neighbouring ways of its set
-       are written), pipeline model (planned)
+       are written), pipeline model (the fresh-write rule switched off gives a stale-row counterexample)
+   * - DR-21
+     - The top's first synthesis gave about 15,800 flops, most of them
+       ingress, response and invalidation buffers that the credit loops
+       need. Twelve chains of at most 1,100 flops hold 13,200, so stitching
+       group 0 stops.
+     - serious
+     - The top has 16 chains of about 990 flops, and the block 64 scan
+       ports. The partitions keep 12 chains each. No buffer was cut.
+     - Own placed-design check (chains per group, balance, length)

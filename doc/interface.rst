@@ -40,8 +40,8 @@ Port                   Dir    Width   Function
 ``tap_update``         in     1       Update-DR (``tck``)
 ``tap_select``         in     1       This segment is selected (``tck``)
 ``tap_reset``          in     1       Test-logic reset, asynchronous assertion, active high
-``scan_in``            in     60      Scan chain inputs (``shift_clk``)
-``scan_out``           out    60      Scan chain outputs (``shift_clk``)
+``scan_in``            in     64      Scan chain inputs (``shift_clk``), chains 0 to 15 of the top and 12 of each bank
+``scan_out``           out    64      Scan chain outputs (``shift_clk``)
 =====================  =====  ======  ======================================================
 
 1.2 Partition

@@ -640,16 +640,21 @@ given in the following table.
 =====  ============  ===========  ==================  ==================================
 Group  Level         Chains       Clock in shift      Tail offset from group 0 (FF, SS)
 =====  ============  ===========  ==================  ==================================
-0      top           0 to 11      ``shift_g0``        0
-1      ``u_bank0``   12 to 23     ``shift_g1``        0.26 ns, 0.53 ns
-2      ``u_bank1``   24 to 35     ``shift_g2``        0.52 ns, 1.05 ns
-3      ``u_bank2``   36 to 47     ``shift_g3``        0.78 ns, 1.58 ns
-4      ``u_bank3``   48 to 59     ``shift_g4``        1.04 ns, 2.10 ns
+0      top           0 to 15      ``shift_g0``        0
+1      ``u_bank0``   16 to 27     ``shift_g1``        0.26 ns, 0.53 ns
+2      ``u_bank1``   28 to 39     ``shift_g2``        0.52 ns, 1.05 ns
+3      ``u_bank2``   40 to 51     ``shift_g3``        0.78 ns, 1.58 ns
+4      ``u_bank3``   52 to 63     ``shift_g4``        1.04 ns, 2.10 ns
 =====  ============  ===========  ==================  ==================================
 
-Each group has 12 chains, balanced within 5%, and no chain holds more than
-1,100 flops, so a group can hold at most 13,200 scan flops. The flop count of
-each level comes from its first synthesis.
+Chains are balanced within 5% in their group, and no chain holds more than
+1,100 flops. A partition has 12 chains, which hold up to 13,200 flops, and
+its first synthesis gave 10,855 (about 905 a chain). The top's first
+synthesis gave about 15,800 flops, mostly ingress, response and
+invalidation buffers, which 12 chains of 1,100 cannot hold. The top
+therefore has 16 chains of about 990 flops, and the block has 64 scan ports
+in place of the 60 first planned (``TOP_CHAINS`` and ``SCAN_CHAINS`` in the
+package).
 
 Each chain of groups 1 to 4 starts at a ``DLLx1`` lockup latch in the top,
 transparent while ``shift_g0`` is low. The latch does not invert. The tail

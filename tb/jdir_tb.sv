@@ -67,8 +67,8 @@ module jdir_tb;
   logic            tap_update;
   logic            tap_select;
   logic            tap_reset;
-  logic [59:0]     scan_in;
-  logic [59:0]     scan_out;
+  logic [63:0]     scan_in;
+  logic [63:0]     scan_out;
 
   jdir_top dut (
     .clk         (clk),

@@ -146,6 +146,25 @@ package jdir_pkg;
   // ---------------------------------------------------------------- test
   localparam int SCAN_GROUPS        = 5;
   localparam int CHAINS_PER_GROUP   = 12;
+  localparam int TOP_CHAINS         = 16;
+  localparam int SCAN_CHAINS        = TOP_CHAINS + BANKS * CHAINS_PER_GROUP;
   localparam int TEST_REGISTER_BITS = 8;
+
+  // ---------------------------------------------------------------- sub-bank pipeline
+  // Operation kinds carried down the lookup pipeline
+  localparam logic [2:0] KIND_REQUEST = 3'd0;
+  localparam logic [2:0] KIND_INSTALL = 3'd1;   // split: write one line entry
+  localparam logic [2:0] KIND_CHECK   = 3'd2;   // merge: read one line entry
+  localparam logic [2:0] KIND_DELETE  = 3'd3;   // merge or split victim: delete one line entry
+  localparam logic [2:0] KIND_MERGE   = 3'd4;   // merge: rewrite the region entry
+  localparam logic [2:0] KIND_FINISH  = 3'd5;   // split victim: send the region invalidation
+
+  // Split/merge engine jobs
+  localparam logic [1:0] JOB_SPLIT  = 2'd0;
+  localparam logic [1:0] JOB_MERGE  = 2'd1;
+  localparam logic [1:0] JOB_VICTIM = 2'd2;
+
+  localparam int OUTPUT_QUEUE_DEPTH = 4;    // per channel, behind the stage-8 decision
+  localparam int SETS               = 256;
 
 endpackage

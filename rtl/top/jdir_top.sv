@@ -70,8 +70,8 @@ module jdir_top
   input  logic                 tap_select,
   input  logic                 tap_reset,
 
-  input  logic [59:0]          scan_in,
-  output logic [59:0]          scan_out
+  input  logic [SCAN_CHAINS-1:0] scan_in,
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
   localparam int SOURCES       = TOTAL_SUBBANKS + 5;
@@ -289,7 +289,7 @@ module jdir_top
   for (genvar k = 0; k < BANKS*CHAINS_PER_GROUP; k++) begin : g_lockup
     jdir_lockup_latch u_latch (
       .clk (core_clk),
-      .d   (scan_in[CHAINS_PER_GROUP + k]),
+      .d   (scan_in[TOP_CHAINS + k]),
       .q   (bank_scan_in[k / CHAINS_PER_GROUP][k % CHAINS_PER_GROUP])
     );
   end
@@ -297,9 +297,9 @@ module jdir_top
   // The top chains are inserted by the flow
   logic unused_top_scan;
 
-  assign unused_top_scan                    = ^scan_in[CHAINS_PER_GROUP-1:0];
-  assign scan_out[CHAINS_PER_GROUP-1:0]     = '0;
-  assign scan_out[59:CHAINS_PER_GROUP]      = bank_scan_out;
+  assign unused_top_scan                    = ^scan_in[TOP_CHAINS-1:0];
+  assign scan_out[TOP_CHAINS-1:0]           = '0;
+  assign scan_out[SCAN_CHAINS-1:TOP_CHAINS] = bank_scan_out;
 
   // ==========================================================================
   // Sweep status

@@ -1,0 +1,27 @@
+# ===========================================================================
+# settings.mk : jdir_top level settings
+# ===========================================================================
+
+# ---------------------------------------------------------------- design
+# The bank's SRAM wrappers stay out: the partition enters as a hardened block.
+RTL_FILES ?= rtl/common/jdir_pkg.sv \
+             $(filter-out %/jdir_pkg.sv %/jdir_sram_line.sv %/jdir_sram_region.sv, \
+                          $(sort $(wildcard rtl/common/*.sv))) \
+             $(sort $(wildcard rtl/top/*.sv))
+MACROS    := fakeregfile_128x64 jdir_bank
+
+# ---------------------------------------------------------------- floorplan
+MAX_ROUTING_LAYER := M7
+
+# ---------------------------------------------------------------- scan
+# Chains 16 to 63 belong to the partitions and are not stitched here. The
+# test register keeps its asynchronous-reset flops out of scan.
+SCAN_CHAINS  := 16
+SCAN_MAX     := 1100
+SCAN_EXCLUDE := *u_test_register*
+
+# ---------------------------------------------------------------- placement
+# The spine's rows end up about a quarter full. A looser target spreads the
+# egress logic away from the center and lengthens the partitions' response
+# paths: WNS after placement was -66 ps at 0.75 and -38 ps at 0.85.
+PLACE_DENSITY := 0.85
