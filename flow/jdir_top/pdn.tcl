@@ -1,0 +1,87 @@
+# ===========================================================================
+# pdn.tcl : jdir_top power grid, M1 to M9
+# ===========================================================================
+
+# ---------------------------------------------------------------- supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# The platform gives M8 and M9 no resistance, which stops any drop analysis
+# of a grid that uses them. These are the extraction rules' values.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# ---------------------------------------------------------------- bump plan
+# Bumps stand at a 50 um pitch over the whole die, centered on it, with VDD
+# and VSS alternating in a checkerboard.
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set core  [$block getCoreArea]
+
+set bump_pitch 50.0
+set pad_size   16.0
+set die_width  [ord::dbu_to_microns [$die xMax]]
+set die_height [ord::dbu_to_microns [$die yMax]]
+
+set bump_columns [expr {int($die_width / $bump_pitch)}]
+set bump_rows    [expr {int($die_height / $bump_pitch)}]
+set first_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+
+# ---------------------------------------------------------------- core grid
+# Rails and the M5 and M6 straps stay in the spine and the channels, because
+# the partitions block M1 to M6. M7 runs over the whole core and drops onto
+# the partitions' M6 supply pins. M8 and M9 carry the current from the bumps.
+# M5 takes half the pitch of the others: with 10.8 um between straps the
+# rails under the clock control's dense cells at the center dropped 2.2% in
+# a first estimate, and M5 carries few signal wires in the spine.
+set strap_pitch 10.8
+
+# The M9 pairs repeat five times in a bump pitch and sit a quarter of their
+# pitch either side of each bump's center, so every pad covers two straps of
+# its own net, whichever net it carries.
+set top_pitch  [expr {$bump_pitch / 5}]
+set core_x     [ord::dbu_to_microns [$core xMin]]
+set top_offset [expr {fmod($first_x - $top_pitch / 4 - $core_x + $top_pitch, $top_pitch)}]
+
+define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch [expr {$strap_pitch / 2}] -offset 2.7
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch -offset 2.7
+add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch -offset 1.0
+add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch $top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch $top_pitch -offset $top_offset
+
+# The default via arrays of V6 and V8 break the deck's cut spacing, so both
+# get a wider cut pitch.
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------- partitions
+# A partition's supply pins are its own M6 straps. The core grid's M7 passes
+# over them, so the grid only adds the vias.
+define_pdn_grid -name partition -macro -cells jdir_bank -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
+# ---------------------------------------------------------------- regfiles
+# The regfiles' M4 rails are reached by M5 straps over each macro, which the
+# core grid's M6 then crosses.
+define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe  -grid regfile -layer M5 -width 0.120 -pitch 1.92 -offset 0.5
+add_pdn_connect -grid regfile -layers {M4 M5}
+add_pdn_connect -grid regfile -layers {M5 M6}
+
+pdngen
+
+# ---------------------------------------------------------------- bumps
+source $env(LEVEL_DIR)/bumps.tcl
+
+global_connect
