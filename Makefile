@@ -24,7 +24,8 @@ NETLIST   := $(B)/1_synth.v
 include tools/flow.mk
 
 .PHONY: all place synth floorplan pins macros pdn scan gpl stitch dpl \
-        abstract picture model clean FORCE
+        abstract picture model clean FORCE ci \
+        check-floorplan check-floorplan-selftest check-crossgroup check-crossgroup-selftest
 .DELETE_ON_ERROR:
 
 all: place
@@ -152,6 +153,23 @@ $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_FF.lib &: $(B)/keys/abstract.key
 abstract: $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_FF.lib
 
 place: $(B)/9_dpl.odb $(B)/placed.def $(B)/placed.png
+
+# ---------------------------------------------------------------- own checks
+check-floorplan: $(B)/placed.def
+	python3 tests/check_floorplan.py $(LEVEL) --def $(B)/placed.def
+
+check-floorplan-selftest:
+	bash tests/check_floorplan.selftest.sh
+
+check-crossgroup: $(B)/placed.def
+	CHECK_LEVEL=$(LEVEL) CHECK_INPUT=$(B)/placed.def openroad -no_init -no_splash -exit tests/check_crossgroup.tcl
+
+check-crossgroup-selftest:
+	bash tests/check_crossgroup.selftest.sh
+
+# ---------------------------------------------------------------- landing checks
+ci:
+	bash tests/ci.sh
 
 # ---------------------------------------------------------------- other targets
 model:

@@ -25,6 +25,7 @@ from pathlib import Path
 CHAIN_BALANCE = 0.05          # longest over shortest chain of a group, less one
 CLOCK_PIN_TOLERANCE = 0.01    # share of the edge length
 EDGE_TOLERANCE_UM = 0.5       # a pin this close to an edge lies on it
+HARDENED_BLOCKS = {"jdir_bank"}
 SRAM_KEEPOUT_UM = 1.08        # no standard cell this close to an SRAM
 SRAM_ORIENTATIONS = {"N", "FN"}     # R0 and MY
 SOUTH_PARTITION = "FS"              # MX
@@ -202,6 +203,9 @@ def utilization(report, design, macros, site_height, settings):
     for name, component in design["components"].items():
         if component["master"] not in macros:
             raise CheckError(f"no LEF for {component['master']} ({name})")
+        # A hardened partition lies outside the level's rows
+        if component["master"] in HARDENED_BLOCKS:
+            continue
         width, height, _ = macros[component["master"]]
         used += width * height
     share = used / core
@@ -231,9 +235,10 @@ def keepouts(report, design, macros):
         if name in srams or kind == "BLOCK" or kind.startswith(("CORE WELLTAP", "ENDCAP")) or not component["placed"]:
             continue
         lx, ly, ux, uy = box_of(component, macros)
+        # A cell that abuts the keep-out edge is outside it: allow 1 nm of rounding
+        keep = SRAM_KEEPOUT_UM - 0.001
         for sram, (slx, sly, sux, suy) in srams.items():
-            if lx < sux + SRAM_KEEPOUT_UM and ux > slx - SRAM_KEEPOUT_UM and \
-               ly < suy + SRAM_KEEPOUT_UM and uy > sly - SRAM_KEEPOUT_UM:
+            if lx < sux + keep and ux > slx - keep and ly < suy + keep and uy > sly - keep:
                 close.append(f"{name} by {sram}")
     report.item("keepouts", not close,
                 f"{len(close)} standard cells within {SRAM_KEEPOUT_UM} um of {len(srams)} SRAMs"

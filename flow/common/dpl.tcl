@@ -3,10 +3,12 @@
 # ===========================================================================
 
 # Partial blockages steer global placement only. The legalizer takes them as
-# hard and would fail on the taps under them, so they go now.
+# hard and would fail on the taps under them, so they go now. Hard
+# blockages (a density of 0) stay.
 set block [ord::get_db_block]
 foreach blockage [$block getBlockages] {
-  if {[$blockage getMaxDensity] < 100} {
+  set density [$blockage getMaxDensity]
+  if {$density > 0 && $density < 100} {
     odb::dbBlockage_destroy $blockage
   }
 }

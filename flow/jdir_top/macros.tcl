@@ -172,6 +172,19 @@ tapcell \
   -halo_width_y   $macro_halo \
   -row_min_width  $row_minimum
 
+# ---------------------------------------------------------------- keep-outs
+# The row cuts follow the row grid, so a row that only grazes the halo keeps
+# its sites. A hard blockage over each halo keeps repair buffers out too.
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "jdir_bank"} { continue }
+  set box [$inst getBBox]
+  set margin [ord::microns_to_dbu $macro_halo]
+  odb::dbBlockage_create $block \
+    [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+    [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]
+}
+
 # ---------------------------------------------------------------- record
 puts [format "macros: pass-through strip %6.2f um wide, %d flops" $strip_width [llength $pt_flops]]
 puts [format "macros: clock control      %6.2f um tall, %d cells, %.1f um2" \

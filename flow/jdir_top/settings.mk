@@ -21,6 +21,10 @@ SCAN_MAX     := 1100
 SCAN_EXCLUDE := *u_test_register*
 
 # ---------------------------------------------------------------- placement
+# The partitions take about 70% of the top's core, and the spine's rows are
+# filled to about a quarter, so the top's bound is the placement density.
+TARGET_UTILIZATION := 0.85
+
 # The spine's rows end up about a quarter full. A looser target spreads the
 # egress logic away from the center and lengthens the partitions' response
 # paths: WNS after placement was -66 ps at 0.75 and -38 ps at 0.85.
