@@ -24,7 +24,7 @@ NETLIST   := $(B)/1_synth.v
 include tools/flow.mk
 
 .PHONY: all place synth floorplan pins macros pdn scan gpl stitch dpl \
-        abstract picture model clean FORCE ci \
+        abstract picture doc-picture model clean FORCE ci \
         check-floorplan check-floorplan-selftest check-crossgroup check-crossgroup-selftest
 .DELETE_ON_ERROR:
 
@@ -129,6 +129,12 @@ $(B)/placed.png: $(B)/placed.def $(FLOW_DIR)/common/picture.tcl
 	  || { tail -20 $(B)/logs/picture.log; exit 1; }
 
 picture: $(B)/placed.png
+
+# The README's small picture, generated from the placed DEF and committed
+doc-picture: $(B)/placed.def $(FLOW_DIR)/common/picture.tcl
+	@mkdir -p doc/images
+	INPUT_DEF=$< OUTPUT_IMAGE=$(ROOT)/doc/images/$(LEVEL)_placed.png RESOLUTION=0.25 $(run_picture) \
+	  > $(B)/logs/doc_picture.log 2>&1 || { tail -20 $(B)/logs/doc_picture.log; exit 1; }
 
 # The abstract is taken from the placed database until the level is routed.
 # Its script belongs to the level that places this one as a macro.

@@ -313,9 +313,10 @@ Configuration packet in mid-traffic                        Takes effect when acc
 
 A request sampled at the rising edge t of ``clk`` whose lookup finds no
 collision and needs no invalidation is answered by a flit that the chiplet
-samples at edge t + 10, provided that the egress port holds a credit and no
+samples at edge t + 9, provided that the egress port holds a credit and no
 other flit competes for it. A ``WRITE`` that needs invalidations sends its
-first ``INVALIDATE`` at the same time. Each sub-bank looks up one request a
+first ``INVALIDATE`` at the same time. This is one cycle within the
+latency limit of 10 cycles that the block is held to. Each sub-bank looks up one request a
 cycle while nothing is written. Every row write (an update, a split or merge
 row, the reset sweep) takes the stores of its sub-bank for one cycle, in which
 the sub-bank looks up nothing, so it takes 1/(1+u) lookups a cycle when u rows

@@ -115,12 +115,15 @@ synchronizers are instantiated only through the wrappers ``jdir_sram_*``,
 3.1 Stages
 ----------
 
-A request passes ten register stages from the ingress pin to the egress pin.
-Cycle n of the following table ends at the rising edge t + n - 1 of ``clk``,
-where its result is registered. The ingress register samples the flit at
-edge t, and the chiplet samples the response at edge t + 10. This is the
-latency of the Jacobsite-DIR interface, section 3.6, for a request that meets
-no collision, no full buffer and no other flit for its egress port.
+A request passes nine register stages from the ingress pin to the egress
+pin. Cycle n of the following table ends at the rising edge t + n - 1 of
+``clk``, where its result is registered. The ingress register samples the
+flit at edge t, and the chiplet samples the response at edge t + 9. This is
+the latency of the Jacobsite-DIR interface, section 3.6, for a request that
+meets no collision, no full buffer and no other flit for its egress port. It
+is one cycle inside the limit of 10 cycles from request flit to grant or
+invalidation flit, because the partition's output register is also the
+register of its state decision.
 
 =====  =========  ===========  ==============================================================
 Cycle  Edge       Level        Work in the cycle, register at its end
@@ -133,10 +136,16 @@ Cycle  Edge       Level        Work in the cycle, register at its end
 6      t + 5      sub-bank     SRAM read, read data register
 7      t + 6      sub-bank     ECC correction, tag and lock compare
 8      t + 7      sub-bank     State decision, new row, response or invalidation request (partition output register)
-9      t + 8      both         Row write into the SRAMs, egress arbitration or outstanding-table allocation
-10     t + 9      top          ``txN_flit`` egress register
---     t + 10     chiplet      Response sampled by the chiplet
+9      t + 8      both         Row write into the SRAMs, egress arbitration or outstanding-table allocation, ``txN_flit`` egress register
+--     t + 9      chiplet      Response sampled by the chiplet
 =====  =========  ===========  ==============================================================
+
+The path of cycle 9 runs from the partition's output pins across the spine
+and through the egress arbitration. It is the top's worst path after
+placement. A register at the top's end of the partition's
+response and invalidation channels would cut it and bring the latency to
+the 10 cycles of the limit, but it lengthens both credit loops by a cycle,
+so it needs a fifth credit in each (about 1,260 more flops at the top).
 
 The SRAM read in cycle 6 rests on the fakeram Liberty, which gives 218 ps
 from clock to read data and 50 ps of input setup at a typical corner. The
@@ -145,7 +154,7 @@ corner model of the macros exists.
 
 A ``WRITE`` that needs invalidations leaves cycle 8 as an invalidation
 request. The outstanding table is allocated in cycle 9, and the first
-``INVALIDATE`` is sampled by its chiplet at edge t + 10 as a response would
+``INVALIDATE`` is sampled by its chiplet at edge t + 9 as a response would
 be. The grant follows the last acknowledgment.
 
 3.2 Store port and lookup rate

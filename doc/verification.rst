@@ -85,7 +85,7 @@ Order on a channel                      Responses to one region on one channel a
 ``INVALIDATE``                          Line scope has a zero present field, region scope a region base address. A chiplet never has two open with one tag.
 ``IO_DATA``                             State and sharers agree (0 with none, 2 with one). Every chiplet that held the line from the request to the response is in ``sharers``, and one that held it exclusive makes state 2 with only itself.
 Exact outcome                           Response opcode, ``INVALIDATE`` targets, scope and present field, and ``IO_DATA`` state and sharers equal those of the directory model (section 1.5).
-Latency                                 In the latency test, a request sampled at edge t is answered at edge t + 10, or its first ``INVALIDATE`` leaves at t + 10 (section 3.6).
+Latency                                 In the latency test, a request sampled at edge t is answered at edge t + 9, or its first ``INVALIDATE`` leaves at t + 9 (section 3.6).
 Credits                                 A partner never holds more than 8 request or 4 acknowledgment credits, never gets a flit without an egress credit, and never gives more than 15.
 Reset                                   From the fifth cycle of ``rst_n`` low until the first credit after the sweep, no flit and no credit leave the block. The first credit comes 256 to 320 cycles after ``rst_n`` rises.
 Configuration                           Register reads return the values of section 5.1. Counters must lie in the range that the test sets, and ``PROTOCOL_ERRORS`` equals the bad flits sent since the last clear.

@@ -8,7 +8,7 @@ package jdir_ref_model_pkg;
   import jdir_chiplet_pkg::*;
 
   // Request sampled at edge t, answer sampled at edge t + 10 without contention
-  localparam int LOOKUP_LATENCY = 10;
+  localparam int LOOKUP_LATENCY = 9;
 
   // ==========================================================================
   // Address helpers

@@ -52,7 +52,7 @@ wait "$function_job"
 read -r fpassed ffailed ffailures <"$OUT/function.status" || true
 passed=$((passed + ${fpassed:-0}))
 failed=$((failed + ${ffailed:-1}))
-failures="$failures ${ffailures:-function}"
+failures="$failures ${ffailures-}"
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

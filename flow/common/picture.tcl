@@ -17,4 +17,9 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-save_image -resolution 0.1 $env(OUTPUT_IMAGE)
+# Microns a pixel
+set resolution 0.1
+if {[info exists env(RESOLUTION)]} {
+  set resolution $env(RESOLUTION)
+}
+save_image -resolution $resolution $env(OUTPUT_IMAGE)

@@ -4,7 +4,7 @@
 
 # ---------------------------------------------------------------- design
 # The bank's SRAM wrappers stay out: the partition enters as a hardened block.
-RTL_FILES ?= rtl/common/jdir_pkg.sv \
+RTL_FILES := rtl/common/jdir_pkg.sv \
              $(filter-out %/jdir_pkg.sv %/jdir_sram_line.sv %/jdir_sram_region.sv, \
                           $(sort $(wildcard rtl/common/*.sv))) \
              $(sort $(wildcard rtl/top/*.sv))
