@@ -74,7 +74,7 @@ VIEW_FILES   := $(foreach m,$(LEVEL_MACROS),$(ROOT)/build/$(m)/$(m).lef $(ROOT)/
                   $(ROOT)/build/$(m)/$(m)_FF.lib)
 
 define view_rule
-$(ROOT)/build/$(1)/$(1).lef $(ROOT)/build/$(1)/$(1).lib $(ROOT)/build/$(1)/$(1)_FF.lib &: FORCE
+$(ROOT)/build/$(1)/$(1).lef $(ROOT)/build/$(1)/$(1).lib $(ROOT)/build/$(1)/$(1)_TT.lib $(ROOT)/build/$(1)/$(1)_FF.lib &: FORCE
 	$$(MAKE) --no-print-directory -C $(ROOT) abstract LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) CPU_LIST=$(CPU_LIST)
 endef
 $(foreach m,$(LEVEL_MACROS),$(eval $(call view_rule,$(m))))
@@ -148,15 +148,18 @@ $(B)/keys/abstract.key: $(B)/9_dpl.odb FORCE
 
 # Each corner's view is written in a session of its own: with both corners
 # loaded, the fast view would take the slow clock-to-output.
-$(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_FF.lib &: $(B)/keys/abstract.key
+$(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_TT.lib $(B)/$(TOP)_FF.lib &: $(B)/keys/abstract.key
 	CORNER=SS INPUT_DB=$(B)/9_dpl.odb OUTPUT_LEF=$(B)/$(TOP).lef OUTPUT_LIB=$(B)/$(TOP).lib \
 	  $(run_script) $(ABSTRACT_SCRIPT) > $(B)/logs/abstract_ss.log 2>&1 \
 	  || { tail -20 $(B)/logs/abstract_ss.log; exit 1; }
+	CORNER=TT INPUT_DB=$(B)/9_dpl.odb OUTPUT_LIB=$(B)/$(TOP)_TT.lib \
+	  $(run_script) $(ABSTRACT_SCRIPT) > $(B)/logs/abstract_tt.log 2>&1 \
+	  || { tail -20 $(B)/logs/abstract_tt.log; exit 1; }
 	CORNER=FF INPUT_DB=$(B)/9_dpl.odb OUTPUT_LIB=$(B)/$(TOP)_FF.lib \
 	  $(run_script) $(ABSTRACT_SCRIPT) > $(B)/logs/abstract_ff.log 2>&1 \
 	  || { tail -20 $(B)/logs/abstract_ff.log; exit 1; }
 
-abstract: $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_FF.lib
+abstract: $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_TT.lib $(B)/$(TOP)_FF.lib
 
 place: $(B)/9_dpl.odb $(B)/placed.def $(B)/placed.png
 

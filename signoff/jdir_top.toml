@@ -7,7 +7,7 @@ design  = "design.json"
 
 # The partition's views, one Liberty file a corner
 [vars]
-bank_views = "build/jdir_bank/abstract"
+bank_views = "build/jdir_bank"
 
 [files]
 synth = "build/jdir_top/1_synth.v"
@@ -50,7 +50,7 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name  = "jdir_bank"
 lef   = "$bank_views/jdir_bank.lef"
 gds   = "$bank_views/jdir_bank.gds"
-lib   = { slow = "$bank_views/jdir_bank_SS.lib", typical = "$bank_views/jdir_bank_TT.lib", fast = "$bank_views/jdir_bank_FF.lib" }
+lib   = { slow = "$bank_views/jdir_bank.lib", typical = "$bank_views/jdir_bank_TT.lib", fast = "$bank_views/jdir_bank_FF.lib" }
 model = ["rtl/bank/jdir_bank.sv"]
 
 # ============================================================================
