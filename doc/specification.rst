@@ -775,6 +775,34 @@ and M6 straps (5.4 um pitch) reach the M1 and M2 rails, and denser M5 straps
 toggling lands on these SRAM-crowded partitions, where the straps compete
 with M5 and M6 routing.
 
+9.5 Measured at the first placement
+-----------------------------------
+
+The first placement of both levels at full size (runs P1 and P2 of the run
+table) replaced the estimates above with the figures of the following
+table. The outline is fixed at RTL freeze.
+
+==================================  ==================  ======================
+Quantity                            Estimate            First placement
+==================================  ==================  ======================
+Partition synthesized cells         70,000              61,154 (7,486 um2)
+Partition outline                   257 x 122 um        244.08 x 117.72 um
+Partition growth factor             1.10 to 1.25        1.24 (measured 1.19 to a trial tree and hold repair)
+Top synthesized cells               31,000              64,843
+Spine height                        80 um               96.66 um
+Channel between partitions          at most 12 um       4.32 um
+Die                                 526 x 324 um        496.80 x 336.42 um (1.48:1)
+M5 strap pitch in a partition       5.4 um              1.35 um
+Bumps                               10 x 6              9 x 6 (27 VDD, 27 VSS)
+==================================  ==================  ======================
+
+The spine is taller than planned because the pass-through bus and the
+partition pins need 60% of the M4 and M6 tracks across it: at 78 um global
+routing overflowed around the center. The die is therefore nearer 1.5:1
+than 1.6:1. The M5 straps of a partition were tightened to bring the
+estimated drop from 2.3% to about 1.0%, which is still above its 0.6%
+share.
+
 
 10 Budgets
 ==========
@@ -896,9 +924,33 @@ and bypasses given in sections 3 and 5.
 11.2 Findings
 -------------
 
-The findings, the decisions that the models' writer had to take, and what a
-cut-down model leaves out are recorded with the model run. No result is
-recorded here yet.
+Both models pass with every rule of this specification in place: the
+protocol model explores 2,196,396 states in 38 s and the pipeline model
+15,068,888 states in 168 s (``make model``, 2 threads). To keep each run
+under five minutes, each chiplet has at most one request outstanding, the
+competing regions are only read, and I/O reads, configuration packets, ECC
+and line-store victims are left out. The deadlock check stops traffic in
+any state and requires every run to reach idle, so a livelock is not
+caught.
+
+Each rule was then switched off in turn. The results are given in the
+following table, and each counterexample has a testbench case in the
+collisions run.
+
+============================================  ========  ==================================================================
+Rule switched off                             Model     Result
+============================================  ========  ==================================================================
+Victim choice skips a region still in flight  both      Order fails: a victim's invalidation overtakes a grant waiting for credit
+Entry held until the grant leaves egress      protocol  Order fails: a write's invalidation overtakes a read grant
+Initial egress credits after the first        protocol  Deadlock: credits sent during the sweep are lost
+request credit
+Engine row writes as fresh read-modify-write  pipeline  Stale row: a merge overwrites a newer write to the other way
+Split holds its entry to its last line row    pipeline  Undecided: the model stops on a fault of its own
+One entry kept for victims                    both      No counterexample at one request a chiplet, pipeline run timed out
+============================================  ========  ==================================================================
+
+The reserved victim entry therefore rests on the reasoning of section 5 and
+on the testbench, not on a model counterexample.
 
 
 12 Known weaknesses
