@@ -117,7 +117,7 @@ $(eval $(call stage_rule,pdn,5,$(B)/4_macros.odb))
 $(eval $(call stage_rule,scan,6,$(B)/5_pdn.odb))
 $(eval $(call stage_rule,gpl,7,$(B)/6_scan.odb,$(REPORT_INPUTS)))
 $(eval $(call stage_rule,stitch,8,$(B)/7_gpl.odb,$(REPORT_INPUTS)))
-$(eval $(call stage_rule,dpl,9,$(B)/8_stitch.odb,$(REPORT_INPUTS)))
+$(eval $(call stage_rule,dpl,9,$(B)/8_stitch.odb,$(REPORT_INPUTS) $(FLOW_DIR)/common/check_supply.tcl))
 
 # ---------------------------------------------------------------- placed views
 $(B)/placed.def: $(B)/9_dpl.odb

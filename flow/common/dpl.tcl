@@ -20,3 +20,8 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# Buffers of repair and of the scan ports join the grid here
+global_connect
+
+source $env(FLOW_DIR)/common/check_supply.tcl
