@@ -216,6 +216,36 @@ def utilization(report, design, macros, site_height, settings):
                 f"{100 * share:.1f}% of a {right - left:.1f} x {top - bottom:.1f} um core, target {100 * float(target):.0f}%")
 
 
+def macro_legality(report, design, macros):
+    blocks = {name: component for name, component in design["components"].items()
+              if macros[component["master"]][2].startswith("BLOCK")}
+    if not blocks:
+        raise CheckError("the DEF has no macro")
+    die_lx, die_ly, die_ux, die_uy = design["die"]
+    faults = []
+    boxes = {}
+    for name, component in blocks.items():
+        if not component["placed"]:
+            faults.append(f"{name} unplaced")
+            continue
+        box = box_of(component, macros)
+        boxes[name] = box
+        lx, ly, ux, uy = box
+        if lx < die_lx or ly < die_ly or ux > die_ux or uy > die_uy:
+            faults.append(f"{name} outside the die")
+        # Manufacturing grid of 1 nm
+        if abs(lx * 1000 - round(lx * 1000)) > 1e-6 or abs(ly * 1000 - round(ly * 1000)) > 1e-6:
+            faults.append(f"{name} off the 1 nm grid")
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            a, b = boxes[first], boxes[second]
+            if a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]:
+                faults.append(f"{first} overlaps {second}")
+    report.item("macros/legal", not faults,
+                f"{len(blocks)} macros inside the die, on the grid, apart" if not faults else "; ".join(faults[:5]))
+
+
 def box_of(component, macros):
     width, height, _ = macros[component["master"]]
     if component["orient"] in ("E", "W", "FE", "FW"):
@@ -440,6 +470,7 @@ def main():
         keepouts(report, design, macros)
         pin_sides(report, design, args.level)
         orientations(report, design, macros, args.level)
+        macro_legality(report, design, macros)
         chains(report, design, settings, args.level)
         layers(report, design, settings, limits)
     except CheckError as error:

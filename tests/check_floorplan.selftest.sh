@@ -32,7 +32,7 @@ if check tests/cases/floorplan_bad.def "$work/bad.log"; then
   echo "selftest FAIL: the bad case passed"
   status=1
 fi
-for item in utilization keepouts pins/sides pins/clock orientation chains/count layers/signals; do
+for item in utilization keepouts pins/sides pins/clock orientation macros/legal chains/count layers/signals; do
   if ! grep -q "^FAIL  $item " "$work/bad.log"; then
     echo "selftest FAIL: the bad case did not fail $item"
     status=1
