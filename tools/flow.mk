@@ -27,3 +27,8 @@ run_script = $(TASKSET) $(LAYOUT_TOOL) -threads $(THREADS) -no_init -no_splash -
 # The layout tool draws no picture, so the open OpenROAD reads the DEF.
 run_picture = QT_QPA_PLATFORM=offscreen $(TASKSET) $(PICTURE_TOOL) -threads $(THREADS) \
               -no_init -no_splash -exit $(FLOW_DIR)/common/picture.tcl
+
+# ---------------------------------------------------------------- GDS
+# KLayout reads the final DEF with the LEFs and puts in each cell's layout.
+GDS_TOOL ?= klayout
+run_gds = $(TASKSET) $(GDS_TOOL) -zz -r $(FLOW_DIR)/common/merge_gds.py
