@@ -163,6 +163,41 @@ abstract: $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_TT.lib $(B)/$(TOP)_FF.lib
 
 place: $(B)/9_dpl.odb $(B)/placed.def $(B)/placed.png
 
+# ---------------------------------------------------------------- routing stages
+# The stages after dpl time hold at the fast corner too. A level's own views
+# give its fast Liberty, and the SRAMs have a typical view only.
+FF_LIB_FILES := $(subst _SS_,_FF_,$(CELL_LIBS)) \
+                $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(ROOT)/build/$(m)/$(m)_FF.lib,$(LIB_DIR)/$(m).lib))
+export FF_LIB_FILES
+
+ROUTE_INPUTS := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/route_report.tcl $(FF_LIB_FILES)
+
+.PHONY: cts grt drt final route
+
+$(eval $(call stage_rule,cts,10,$(B)/9_dpl.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage_rule,grt,11,$(B)/10_cts.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage_rule,drt,12,$(B)/11_grt.odb,$(ROUTE_INPUTS)))
+$(eval $(call stage_rule,final,13,$(B)/12_drt.odb,$(ROUTE_INPUTS)))
+
+route: $(B)/12_drt.odb
+
+# ---------------------------------------------------------------- final views
+$(B)/final.odb: $(B)/13_final.odb
+	cp $< $@
+
+$(B)/final.def $(B)/final.v &: $(B)/13_final.odb $(FLOW_DIR)/common/write_final.tcl
+	STAGE=views INPUT_DB=$< OUTPUT_DEF=$(B)/final.def OUTPUT_NETLIST=$(B)/final.v \
+	  STAGE_SCRIPT=$(FLOW_DIR)/common/write_final.tcl \
+	  $(run_stage) > $(B)/logs/13_views.log 2>&1 || { tail -20 $(B)/logs/13_views.log; exit 1; }
+
+# The SRAMs have no layout in the platform, so they are drawn from their LEF.
+$(B)/final.gds: $(B)/final.def $(FLOW_DIR)/common/merge_gds.py
+	INPUT_DEF=$< OUTPUT_GDS=$@ LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  CELL_GDS="$(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
+	  $(run_gds) > $(B)/logs/13_gds.log 2>&1 || { tail -20 $(B)/logs/13_gds.log; exit 1; }
+
+final: $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.gds
+
 # ---------------------------------------------------------------- own checks
 check-floorplan: $(B)/placed.def
 	python3 tests/check_floorplan.py $(LEVEL) --def $(B)/placed.def
@@ -188,3 +223,103 @@ clean:
 	rm -rf $(B)
 
 FORCE:
+
+# ===========================================================================
+# Own checks: scan flush, reset simulation and cell shares
+# ===========================================================================
+# These checks read copies in build/checks, because the levels' own build
+# folders may be rebuilt while a check runs.
+
+include tools/checks.mk
+
+CHECKS_DIR := $(ROOT)/build/checks
+KIT_LEFS   := $(SC_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+
+.PHONY: check-scan-flush check-scan-flush-selftest scan-flush-run \
+        check-reset-sim check-reset-sim-placed check-reset-sim-selftest reset-sim-run \
+        check-shares check-shares-selftest
+
+# ---------------------------------------------------------------- level copies
+# A level's database and chain record are copied together, and the netlist is
+# written again only when the database has changed.
+$(CHECKS_DIR)/%/stitched.v: FORCE
+	@test -f build/$*/9_dpl.odb -a -f build/$*/scan_chains.txt \
+	  || { echo "SCAN FLUSH FAIL: build/$* has no 9_dpl.odb or scan_chains.txt"; exit 1; }
+	@mkdir -p $(@D)
+	@if cmp -s build/$*/9_dpl.odb $(@D)/9_dpl.odb && cmp -s build/$*/scan_chains.txt $(@D)/scan_chains.txt \
+	    && test -f $@; then echo "stitched netlist of $* is current"; \
+	 else \
+	   cp -p build/$*/9_dpl.odb build/$*/scan_chains.txt $(@D)/ && echo "writing the stitched netlist of $*" && \
+	   { INPUT_DB=$(@D)/9_dpl.odb OUTPUT_NETLIST=$@ $(run_check_script) $(ROOT)/tests/scan_flush/write_netlist.tcl \
+	       > $(@D)/write_netlist.log 2>&1 || { tail -20 $(@D)/write_netlist.log; exit 1; }; }; \
+	 fi
+
+# ---------------------------------------------------------------- scan flush
+FLUSH_LEVELS := $(LEVEL) $(if $(filter jdir_top,$(LEVEL)),jdir_bank)
+
+# $(1) level, $(2) netlist, $(3) chain record, $(4) output folder, and at the
+# top $(5) the partition's netlist and $(6) its chain record
+define scan_flush
+	python3 tests/scan_flush/prepare.py $(1) --netlist $(2) --chains $(3) \
+	  $(if $(5),--bank-netlist $(5) --bank-chains $(6)) \
+	  --flow-home $(FLOW_HOME) --root $(ROOT) --out $(4)
+	cd $(4) && { $(call run_cell_sim,files.f,scan_flush_tb) +chains=$(4)/chains.txt > sim.log 2>&1; \
+	  status=$$?; grep -E '^(chain|SCAN FLUSH|FATAL)' sim.log; \
+	  test $$status -eq 0 && grep -q '^SCAN FLUSH PASS' sim.log; }
+endef
+
+check-scan-flush: $(foreach l,$(FLUSH_LEVELS),$(CHECKS_DIR)/$(l)/stitched.v)
+	$(call scan_flush,$(LEVEL),$(CHECKS_DIR)/$(LEVEL)/stitched.v,$(CHECKS_DIR)/$(LEVEL)/scan_chains.txt,$(CHECKS_DIR)/scan_flush/$(LEVEL),$(if $(filter jdir_top,$(LEVEL)),$(CHECKS_DIR)/jdir_bank/stitched.v),$(CHECKS_DIR)/jdir_bank/scan_chains.txt)
+
+# One flush on given files, for the self-test
+scan-flush-run:
+	$(call scan_flush,$(FLUSH_LEVEL),$(FLUSH_NETLIST),$(FLUSH_CHAINS),$(FLUSH_OUT),$(FLUSH_BANK_NETLIST),$(FLUSH_BANK_CHAINS))
+
+check-scan-flush-selftest: $(CHECKS_DIR)/jdir_bank/stitched.v $(CHECKS_DIR)/jdir_top/stitched.v
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/scan_flush/selftest.sh
+
+# ---------------------------------------------------------------- reset simulation
+RESET_DIR := $(CHECKS_DIR)/reset_sim
+
+# $(1) output folder, $(2) folder holding rtl/, $(3) netlists (none for the RTL)
+define reset_sim
+	python3 tests/reset_sim/prepare.py --rtl-root $(2) $(foreach n,$(3),--netlist $(n)) \
+	  --flow-home $(FLOW_HOME) --root $(ROOT) --out $(1)
+	cd $(1) && { $(call run_cell_sim,files.f,reset_sim_tb) > sim.log 2>&1; \
+	  status=$$?; grep -E '( at cycle |known|returned|RESET SIM|FATAL)' sim.log; \
+	  test $$status -eq 0 && grep -q '^RESET SIM PASS' sim.log; }
+endef
+
+# The RTL, then the synthesized netlists of the top and the partition
+check-reset-sim:
+	@test -f build/jdir_top/1_synth.v -a -f build/jdir_bank/1_synth.v \
+	  || { echo "RESET SIM FAIL: a synthesized netlist is missing"; exit 1; }
+	@mkdir -p $(RESET_DIR)/netlist
+	cp -p build/jdir_top/1_synth.v $(RESET_DIR)/netlist/jdir_top.v
+	cp -p build/jdir_bank/1_synth.v $(RESET_DIR)/netlist/jdir_bank.v
+	@echo "=== RTL"
+	$(call reset_sim,$(RESET_DIR)/rtl,$(ROOT))
+	@echo "=== synthesized netlists"
+	$(call reset_sim,$(RESET_DIR)/netlist,$(ROOT),$(RESET_DIR)/netlist/jdir_top.v $(RESET_DIR)/netlist/jdir_bank.v)
+
+# The stitched netlists of the layout, where every scan_out is a chain tail
+check-reset-sim-placed: $(CHECKS_DIR)/jdir_top/stitched.v $(CHECKS_DIR)/jdir_bank/stitched.v
+	$(call reset_sim,$(RESET_DIR)/placed,$(ROOT),$^)
+
+# One run on a patched copy of the RTL or of the netlists, for the self-test
+reset-sim-run:
+	$(call reset_sim,$(RESET_OUT),$(RESET_RTL_ROOT),$(RESET_NETLISTS))
+
+check-reset-sim-selftest: check-reset-sim
+	CHECKS_DIR=$(CHECKS_DIR) bash tests/reset_sim/selftest.sh
+
+# ---------------------------------------------------------------- cell shares
+check-shares:
+	@test -f build/$(LEVEL)/placed.def || { echo "SHARES FAIL: build/$(LEVEL)/placed.def not found"; exit 1; }
+	@mkdir -p $(CHECKS_DIR)/$(LEVEL)
+	cp -p build/$(LEVEL)/placed.def $(CHECKS_DIR)/$(LEVEL)/shares.def
+	python3 tests/check_shares.py $(LEVEL) --def $(CHECKS_DIR)/$(LEVEL)/shares.def \
+	  $(foreach f,$(KIT_LEFS) $(MACRO_LEFS),--lef $(f))
+
+check-shares-selftest:
+	KIT_LEFS="$(KIT_LEFS)" bash tests/check_shares.selftest.sh

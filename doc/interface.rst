@@ -188,7 +188,7 @@ Code    Name                    Sent for
 0x4     ``IO_DATA``             ``IOREAD``, with state and sharers
 0x5     ``CFG_WRITE_ACK``       ``CFG_WRITE``
 0x6     ``CFG_READ_DATA``       ``CFG_READ``
-0x7     ``ERROR``               a request whose entry had an uncorrectable error
+0x7     ``ERROR``               a request that misses in a set holding an uncorrectable entry
 0x9     ``INVALIDATE``          drop the line, or the lines of a region, and answer with ``ACK``
 ======  ======================  =====================================================
 
@@ -267,8 +267,10 @@ request that left it so has completed. The merge deletes the line entries.
 -----------
 
 A region miss in a full set evicts the pseudo-LRU way among those that are not
-locked. A way is locked while an in-flight entry holds its region, and while
-it holds an uncorrectable error. If every way is locked, the miss waits and is
+locked. A way is locked while its region has an in-flight entry that is
+being or has been looked up, or that is a victim, and while it holds an
+uncorrectable error. A request that waits for a region chosen as a victim is
+put behind the victim. If every way is locked, the miss waits and is
 replayed. The victim's sharers are invalidated for the victim region (scope
 region, with its present lines; a split victim also deletes its line entries
 and invalidates their holders). The new region is granted at once. A line miss
@@ -384,7 +386,10 @@ single-bit error is corrected on read and counted, and the corrected entry is
 written back with the next write of its row. A double-bit error is counted,
 and its way is locked: it matches no request, is not chosen as a victim, and
 is written back unchanged when the other way of its row is written. A request
-whose own line entry has a double error is answered with ``ERROR``.
+that misses in a region set, or in the line set of a split region, that holds
+a way with a double error is answered with ``ERROR`` and changes nothing,
+because the lost entry may have been its own. A hit on another way of the set
+is served as usual.
 
 5.3 Error injection
 -------------------

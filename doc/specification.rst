@@ -303,6 +303,9 @@ other way of its row. That way is written back as it was read, corrected if
 its syndrome showed a single error. If it showed a double error it is written
 back with its stored bits unchanged, so that the error stays detected. A way
 with a double error matches no request and is never a victim (section 5.4).
+A lookup that misses in a set holding such a way, in the region store or in
+the line store of a split region, is answered with ``ERROR`` in stage 8 and
+writes no row, takes no victim and leaves the pseudo-LRU bits as they were.
 The counters, the ``ERROR`` response and error injection are described in the
 Jacobsite-DIR interface, sections 5.2 and 5.3.
 
@@ -366,12 +369,19 @@ waits for egress credits.
 A region miss in a full set evicts the pseudo-LRU way among the ways that are
 not locked. A way is locked in any of these cases:
 
-- its region has an uncompleted request in the in-flight table, including a
-  request past stage 7 that waits for acknowledgments or for its egress port
+- its region has an in-flight entry that is being or has been looked up,
+  including a request past stage 7 that waits for acknowledgments or for its
+  egress port, or a victim; entries that only wait or retry lock nothing,
+  because a split's line install could otherwise wait for requests that wait
+  for the split
 - it holds a double error
 - an older operation writes it within the bypass window of section 3.3
 
-If every way is locked, the miss is retried as in section 5.2. The victim
+If every way is locked, the miss is retried as in section 5.2. A request
+that waits for a region chosen as a victim, and has not been looked up, is
+put behind the victim in the next cycle, and no replay issues in that cycle.
+No region is evicted in the cycle after a line victim, so that one region
+never has two victims at once. The victim
 region enters the in-flight table in an evicting state in the cycle it is
 chosen, and requests in stages 6 and 7 whose region matches it are replayed.
 It stays until its last acknowledgment, or is freed at once if it had no

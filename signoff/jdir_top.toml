@@ -2,7 +2,7 @@
 # jdir_top.toml : top-level sign-off configuration
 # ============================================================================
 
-include = "signoff/jdir_top.limits.toml"
+include = ["signoff/jdir_top.limits.toml", "signoff/jdir_top.power.toml"]
 design  = "design.json"
 
 # The partition's views, one Liberty file a corner
@@ -137,3 +137,8 @@ reason = "scan flops are swapped in and stitched by the layout flow, and compare
 
 [power]
 workload = "test=workload"
+
+# The bump plan is written by the power grid stage and committed
+[[rebuilt]]
+committed = "signoff/jdir_top.power.toml"
+built     = "build/jdir_top/power_sources.toml"

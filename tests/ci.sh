@@ -12,6 +12,28 @@ passed=0
 failed=0
 failures=""
 
+# A step that fails under a row of signoff/pending is open, not failed; a
+# row under which the step passes is stale and fails.
+open_steps=""
+step_listed() {
+  local key=$1
+  shift
+  if grep -q "^$key[[:space:]]" signoff/pending; then
+    echo "=== $key (listed in signoff/pending): $*"
+    if "$@" >"$OUT/$key.log" 2>&1; then
+      failed=$((failed + 1))
+      failures="$failures $key(stale-row)"
+      echo "--- $key: passes, remove its row from signoff/pending"
+    else
+      open_steps="$open_steps $key"
+      echo "--- $key: open, as listed"
+    fi
+    tail -n 15 "$OUT/$key.log"
+  else
+    step "$key" "$@"
+  fi
+}
+
 step() {
   local name=$1
   shift
@@ -43,10 +65,21 @@ step floorplan_bank make LEVEL=jdir_bank check-floorplan
 step place_top make LEVEL=jdir_top THREADS="$THREADS" place
 step early_top signoff run signoff/jdir_top.toml --early build/jdir_top/placed.def --out "$OUT/early_top"
 step floorplan_top make LEVEL=jdir_top check-floorplan
+step grid_bank signoff run signoff/jdir_bank.toml --only grid --out "$OUT/grid_bank"
+step grid_top signoff run signoff/jdir_top.toml --only grid --out "$OUT/grid_top"
 step crossgroup_bank make LEVEL=jdir_bank check-crossgroup
 step crossgroup_top make LEVEL=jdir_top check-crossgroup
+step shares_bank make LEVEL=jdir_bank check-shares
+step shares_top make LEVEL=jdir_top check-shares
+step scan_flush_bank make LEVEL=jdir_bank check-scan-flush
+step scan_flush_top make LEVEL=jdir_top check-scan-flush
+step reset_sim make check-reset-sim
+step_listed reset_sim_placed make check-reset-sim-placed
 step selftest_floorplan make check-floorplan-selftest
 step selftest_crossgroup make check-crossgroup-selftest
+step selftest_shares make check-shares-selftest
+step selftest_scan_flush make check-scan-flush-selftest
+step selftest_reset_sim make check-reset-sim-selftest
 
 wait "$function_job"
 read -r fpassed ffailed ffailures <"$OUT/function.status" || true
@@ -54,6 +87,7 @@ passed=$((passed + ${fpassed:-0}))
 failed=$((failed + ${ffailed:-1}))
 failures="$failures ${ffailures-}"
 
+echo "open steps:${open_steps:- none}"
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 test "$failed" -eq 0
