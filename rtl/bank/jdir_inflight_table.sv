@@ -38,6 +38,10 @@ module jdir_inflight_table
   input  logic [1:0][INFLIGHT_BITS-1:0] kill_index,
   input  logic [INFLIGHT_BITS-1:0]      kill_blocker,
 
+  // Victim chosen in the previous cycle
+  input  logic                          chosen_valid,
+  input  logic [REGION_BITS-1:0]        chosen_region,
+
   // Stage-8 results
   input  logic                          retry_valid,
   input  logic [INFLIGHT_BITS-1:0]      retry_index,
@@ -84,6 +88,8 @@ module jdir_inflight_table
   logic [N-1:0][REQ_BITS-1:0]      request;
 
   logic [N-1:0]                    live;
+  logic [N-1:0]                    looked_up;
+  logic [N-1:0]                    behind_victim;
   logic [N-1:0]                    free;
   logic [N-1:0]                    freeing;
   logic [N-1:0]                    ready;
@@ -95,11 +101,12 @@ module jdir_inflight_table
   // ---------------------------------------------------------------- status
   always_comb begin
     for (int e = 0; e < N; e++) begin
-      live[e]    = (state[e] != ST_FREE);
-      free[e]    = (state[e] == ST_FREE);
-      ready[e]   = (state[e] == ST_READY);
-      region[e]  = request[e][REQ_ADDR_LSB + 4 +: REGION_BITS];
-      freeing[e] = 1'b0;
+      live[e]      = (state[e] != ST_FREE);
+      looked_up[e] = (state[e] == ST_ACTIVE) || (state[e] == ST_VICTIM);
+      free[e]      = (state[e] == ST_FREE);
+      ready[e]     = (state[e] == ST_READY);
+      region[e]    = request[e][REQ_ADDR_LSB + 4 +: REGION_BITS];
+      freeing[e]   = 1'b0;
       if ((state[e] == ST_ACTIVE) || (state[e] == ST_VICTIM)) begin
         freeing[e] = (release_entry[e] || released[e])
                      && (!hold[e] || (unhold_valid && (unhold_index == INFLIGHT_BITS'(e))));
@@ -178,20 +185,36 @@ module jdir_inflight_table
   assign replay_request = request[replay_index];
 
   // ---------------------------------------------------------------- stage-7 lock compare
+  // Only entries that are being or have been looked up lock a way. A request
+  // that waits, is ready or is retried has decided nothing yet, and locking
+  // on it would let a split install wait for requests that themselves wait
+  // for the engine. Such a request is put behind the victim instead.
   always_comb begin
     region_locked = '0;
     line_locked   = '0;
     for (int e = 0; e < N; e++) begin
       for (int w = 0; w < 4; w++) begin
-        if (live[e] && (region[e] == {lock_region_tag[w], lock_region_set})) begin
+        if (looked_up[e] && (region[e] == {lock_region_tag[w], lock_region_set})) begin
           region_locked[w] = 1'b1;
         end
       end
       for (int w = 0; w < 2; w++) begin
-        if (live[e] && (region[e] == {lock_line_tag[w], lock_line_region_low})) begin
+        if (looked_up[e] && (region[e] == {lock_line_tag[w], lock_line_region_low})) begin
           line_locked[w] = 1'b1;
         end
       end
+    end
+  end
+
+  // ---------------------------------------------------------------- victim's region
+  // The head of the victim region's chain, if it has not been looked up,
+  // waits for the victim. Replays and new requests are held for this cycle,
+  // and the lookups in stages 6 and 7 are killed.
+  always_comb begin
+    for (int e = 0; e < N; e++) begin
+      behind_victim[e] = chosen_valid && (region[e] == chosen_region)
+                         && ((state[e] == ST_READY) || (state[e] == ST_RETRY)
+                             || ((state[e] == ST_WAIT) && ((freeing & blocker[e]) != '0)));
     end
   end
 
@@ -246,12 +269,15 @@ module jdir_inflight_table
           if (retry_valid && (retry_index == INFLIGHT_BITS'(e))) begin
             state[e] <= wake ? ST_READY : ST_RETRY;
           end
+          if (behind_victim[e]) begin
+            state[e] <= ST_WAIT;
+          end
 
           // Successor, hold and release flags
           if (alloc_valid && alloc_wait && tail[e]) begin
             successor[e] <= 1'b1;
           end
-          if ((|kill_valid) && (kill_blocker == INFLIGHT_BITS'(e))) begin
+          if (((|kill_valid) || (|behind_victim)) && (kill_blocker == INFLIGHT_BITS'(e))) begin
             successor[e] <= 1'b1;
           end
           if (hold_valid && (hold_index == INFLIGHT_BITS'(e))) begin
@@ -272,21 +298,26 @@ module jdir_inflight_table
   // takes every new request and the highest every victim address, whether
   // or not they are accepted, which keeps the decisions off the enables of
   // these flops. A new request is only accepted with two entries free, so
-  // the two never meet in an entry that is then used.
+  // the two never meet in an entry that is then used. The writes are gated
+  // by the entry's own free flag because both indices fall back to entry 0
+  // when no entry is free, and entry 0 may then be live.
   always_ff @(posedge clk) begin
     for (int e = 0; e < N; e++) begin
-      if (free_high == INFLIGHT_BITS'(e)) begin
+      if (free[e] && (free_high == INFLIGHT_BITS'(e))) begin
         request[e] <= {(REQ_BITS - LINE_ADDR_BITS)'(0), victim_address};
-      end else if (free_low == INFLIGHT_BITS'(e)) begin
+      end else if (free[e] && (free_low == INFLIGHT_BITS'(e))) begin
         request[e] <= alloc_request;
       end
-      if (free_low == INFLIGHT_BITS'(e)) begin
+      if (free[e] && (free_low == INFLIGHT_BITS'(e))) begin
         blocker[e] <= tail;
       end
       for (int k = 0; k < 2; k++) begin
         if (kill_valid[k] && (kill_index[k] == INFLIGHT_BITS'(e))) begin
           blocker[e] <= N'(1) << kill_blocker;
         end
+      end
+      if (behind_victim[e]) begin
+        blocker[e] <= N'(1) << kill_blocker;
       end
     end
   end

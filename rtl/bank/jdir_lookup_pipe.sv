@@ -45,6 +45,8 @@ module jdir_lookup_pipe
   output logic [1:0]                    kill_valid,
   output logic [1:0][INFLIGHT_BITS-1:0] kill_index,
   output logic [INFLIGHT_BITS-1:0]      kill_blocker,
+  output logic                          chosen_valid,
+  output logic [REGION_BITS-1:0]        chosen_region,
   output logic                          retry_valid,
   output logic [INFLIGHT_BITS-1:0]      retry_index,
   output logic                          hold_valid,
@@ -182,6 +184,7 @@ module jdir_lookup_pipe
   logic [56:0]                   w_line_entry;
   logic [1:0]                    w_line_inject;
   logic                          w_victim_valid;
+  logic                          w_line_victim_valid;
   logic [REGION_BITS-1:0]        w_victim_region;
   logic [INFLIGHT_BITS-1:0]      w_victim_index;
   logic                          w_plru_region_valid;
@@ -247,11 +250,11 @@ module jdir_lookup_pipe
 
 
   assign engine_taken = engine_valid && can_issue;
-  assign replay_take  = !engine_valid && replay_valid && can_issue;
   // A new request is taken only when a lookup could issue, so the request
-  // queue does not wait for the in-flight compare. None is taken in the cycle
-  // after a victim is chosen, because a request to the victim region would
-  // find two chain tails until the stage-6 and stage-7 kills are entered.
+  // queue does not wait for the in-flight compare. No request is taken or
+  // replayed in the cycle after a victim is chosen, because the victim
+  // region's chain is relinked behind the victim in that cycle.
+  assign replay_take  = !engine_valid && replay_valid && can_issue && !w_victim_valid;
   assign new_go       = !engine_valid && !replay_valid && new_valid && can_issue && free_two && !w_victim_valid;
   assign new_lookup   = new_go && !check_match;
   assign new_take     = new_go;
@@ -718,6 +721,7 @@ module jdir_lookup_pipe
   logic                          split_line;
   logic                          line_valid_hit;
   logic                          line_error;
+  logic                          region_error;
 
   logic [3:0]                    region_free;
   logic [3:0]                    region_avail;
@@ -757,10 +761,12 @@ module jdir_lookup_pipe
     // never free or a victim here, and the other ways are unchanged. The
     // lock compare of this lookup missed a victim chosen in the previous
     // cycle, whose region may hold a line of this line set, so no line is
-    // evicted in the cycle after a victim.
+    // evicted in the cycle after a victim. A line victim leaves its region
+    // entry in place, so no region is evicted in the cycle after one either.
     for (int w = 0; w < 4; w++) begin
       region_free[w]  = s8_region_invalid[w] && !region_unusable[w];
-      region_avail[w] = !s8_region_invalid[w] && !region_unusable[w] && !s8_region_locked[w];
+      region_avail[w] = !s8_region_invalid[w] && !region_unusable[w] && !s8_region_locked[w]
+                        && !w_line_victim_valid;
     end
     region_can   = (|region_free) || (|region_avail);
     region_evict = !(|region_free);
@@ -799,7 +805,11 @@ module jdir_lookup_pipe
   assign line_sharers   = line_hit_entry[LE_SHARERS_LSB +: 8];
   assign split_line     = region_hit && (hit_state == REGION_SPLIT) && s8_hit_present_line;
   assign line_valid_hit = split_line && line_any_hit;
-  assign line_error     = split_line && !line_any_hit && (|s8_line_own_double);
+  // A miss beside a way with a double error may belong to the region or
+  // line whose entry was lost, so it is answered with ERROR and changes
+  // nothing.
+  assign region_error   = !region_hit && (|region_double);
+  assign line_error     = region_hit && (hit_state == REGION_SPLIT) && !line_valid_hit && (|line_double);
 
   // ---------------------------------------------------------------- decision
   logic                          d_rsp;
@@ -823,6 +833,7 @@ module jdir_lookup_pipe
   logic                          d_region_touch;
   logic                          d_line_touch;
   logic                          d_victim;
+  logic                          d_victim_line;
   logic [LINE_ADDR_BITS-1:0]     d_victim_address;
   logic                          d_retry;
   logic                          d_start;
@@ -870,6 +881,7 @@ module jdir_lookup_pipe
     d_region_touch     = 1'b0;
     d_line_touch       = 1'b0;
     d_victim           = 1'b0;
+    d_victim_line      = 1'b0;
     d_victim_address   = {victim_tag, s8_address[11:4], 4'd0};
     d_retry            = 1'b0;
     d_start            = 1'b0;
@@ -897,7 +909,9 @@ module jdir_lookup_pipe
           default:    d_rsp_op = OP_GRANT_SHARED;
         endcase
 
-        if (!region_hit) begin
+        if (region_error) begin
+          d_rsp_op = OP_ERROR;
+        end else if (!region_hit) begin
           // Region miss
           if ((op == REQ_READ) || (op == REQ_WRITE)) begin
             if (alloc_fail) begin
@@ -1002,7 +1016,8 @@ module jdir_lookup_pipe
           // Split region
           d_region_touch = 1'b1;
           if (line_error) begin
-            d_rsp_op = OP_ERROR;
+            d_rsp_op       = OP_ERROR;
+            d_region_touch = 1'b0;
           end else if (!line_valid_hit) begin
             // Line miss
             if ((op == REQ_READ) || (op == REQ_WRITE)) begin
@@ -1017,6 +1032,7 @@ module jdir_lookup_pipe
                 d_region_entry = region_entry(region_tag, REGION_SPLIT, hit_sharers, hit_present | line_bit);
                 if (line_evict && (line_victim_sharers != '0)) begin
                   d_victim         = 1'b1;
+                  d_victim_line    = 1'b1;
                   d_victim_address = {line_victim_tag, s8_address[7:0]};
                   d_inv            = 1'b1;
                   d_inv_targets    = line_victim_sharers;
@@ -1120,6 +1136,7 @@ module jdir_lookup_pipe
           d_line_entry = line_entry(line_tag, s8_engine_state, s8_engine_sharers);
           if (line_evict && (line_victim_sharers != '0)) begin
             d_victim         = 1'b1;
+            d_victim_line    = 1'b1;
             d_victim_address = {line_victim_tag, s8_address[7:0]};
             d_inv            = 1'b1;
             d_inv_targets    = line_victim_sharers;
@@ -1201,6 +1218,8 @@ module jdir_lookup_pipe
   assign kill_index[0] = s6_index;
   assign kill_index[1] = s7_index;
   assign kill_blocker  = w_victim_index;
+  assign chosen_valid  = w_victim_valid;
+  assign chosen_region = w_victim_region;
 
   // Retries, holds and engine starts act one cycle after the decision, and
   // the engine counts as busy from the decision on.
@@ -1284,12 +1303,14 @@ module jdir_lookup_pipe
       w_region_valid      <= 1'b0;
       w_line_valid        <= 1'b0;
       w_victim_valid      <= 1'b0;
+      w_line_victim_valid <= 1'b0;
       w_plru_region_valid <= 1'b0;
       w_plru_line_valid   <= 1'b0;
     end else begin
       w_region_valid      <= do_region_write;
       w_line_valid        <= do_line_write;
       w_victim_valid      <= do_victim;
+      w_line_victim_valid <= do_victim && d_victim_line;
       w_plru_region_valid <= s8_valid && d_region_touch;
       w_plru_line_valid   <= s8_valid && d_line_touch;
     end

@@ -155,6 +155,8 @@ module jdir_subbank
   logic [1:0]                          kill_valid;
   logic [1:0][INFLIGHT_BITS-1:0]       kill_index;
   logic [INFLIGHT_BITS-1:0]            kill_blocker;
+  logic                                chosen_valid;
+  logic [REGION_BITS-1:0]              chosen_region;
   logic                                retry_valid;
   logic [INFLIGHT_BITS-1:0]            retry_index;
   logic                                hold_valid;
@@ -195,6 +197,8 @@ module jdir_subbank
     .kill_valid           (kill_valid),
     .kill_index           (kill_index),
     .kill_blocker         (kill_blocker),
+    .chosen_valid         (chosen_valid),
+    .chosen_region        (chosen_region),
     .retry_valid          (retry_valid),
     .retry_index          (retry_index),
     .hold_valid           (hold_valid),
@@ -321,6 +325,8 @@ module jdir_subbank
     .kill_valid             (kill_valid),
     .kill_index             (kill_index),
     .kill_blocker           (kill_blocker),
+    .chosen_valid           (chosen_valid),
+    .chosen_region          (chosen_region),
     .retry_valid            (retry_valid),
     .retry_index            (retry_index),
     .hold_valid             (hold_valid),
@@ -441,8 +447,22 @@ module jdir_subbank
   );
 
   // ---------------------------------------------------------------- assertions
+  // The checks start only after rst_n has been seen low, because the state
+  // before the first reset is arbitrary. Reset loads a 16-bit pattern rather
+  // than one flag bit, so that a random or all-ones power-up value arms the
+  // checks with a chance of 2^-16 at most. The pattern feeds nothing else.
+  localparam logic [15:0] CHECKS_ARMED = 16'hA5C3;
+
+  logic [15:0] reset_seen;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= CHECKS_ARMED;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && (reset_seen == CHECKS_ARMED)) begin
       assert (!(req_valid && queue_full && !new_take))
         else $error("request queue overflow");
       assert (!rsp_overflow)
