@@ -257,7 +257,8 @@ sends the grant only once every one has acknowledged.
 
 ``IOREAD``
   Nothing changes. The response is ``IO_DATA`` with the line's state and the
-  chiplets that may hold it.
+  chiplets that may hold it. A line that is not present in its region reads
+  as invalid with no sharers.
 
 A split region whose line entries are all shared is merged back into a shared
 region entry, with the union of the sharers and of the present lines, once the
@@ -389,7 +390,9 @@ is written back unchanged when the other way of its row is written. A request
 that misses in a region set, or in the line set of a split region, that holds
 a way with a double error is answered with ``ERROR`` and changes nothing,
 because the lost entry may have been its own. A hit on another way of the set
-is served as usual.
+is served as usual. The counters count every way with an error that a
+lookup reads, so an entry that is read again before its row is rewritten is
+counted again.
 
 5.3 Error injection
 -------------------

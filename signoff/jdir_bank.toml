@@ -48,7 +48,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 # Shares of the clock period, from the partition's place beside the spine.
 # Inputs arrive from the top's spine register by 35% of the period, outputs
-# leave their register by 40% and so leave 60% to the top.
+# leave their pin by 20% of the period and so leave 80% to the top.
 [[timing.port]]
 name    = "*"
 modes   = ["func", "shift", "capture"]
@@ -65,7 +65,7 @@ input_pct = [0, 35]
 name       = ["req_credit", "rsp_valid", "rsp_data", "inv_valid", "inv_data",
               "cfg_sweep_done", "cfg_ecc_corrected", "cfg_ecc_uncorrectable"]
 modes      = ["func", "shift", "capture"]
-output_pct = [0, 60]
+output_pct = [0, 80]
 
 # The scan input follows a lockup latch in the top that opens half a period
 # after the group 0 edge.

@@ -84,7 +84,7 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 #   req_valid, req_data, rsp_credit,          input    35%      65%     0
 #     inv_credit, cmp_release, cfg_inject*
 #   rst_n, bank_id, scan_en, test_mode        input    35%      65%     0
-#   req_credit, rsp_valid, rsp_data,          output   60%      40%     0
+#   req_credit, rsp_valid, rsp_data,          output   80%      20%     0
 #     inv_valid, inv_data, cfg_sweep_done,
 #     cfg_ecc_*
 #   scan_in                                   input    60%      40%     0
@@ -92,9 +92,10 @@ set_timing_derate -late  1.10 -cell_delay $typical_only
 #
 # A functional input is launched by the top's spine register and must reach
 # the partition pin by 35% of the period. A functional output is registered
-# inside the partition and must leave its pin by 40% of the period, which
-# leaves 60% to the top for the wire along the spine and the logic in front
-# of its next register. The scan input comes from a lockup latch in the top
+# inside the partition and must leave its pin by 20% of the period, which
+# leaves 80% to the top for the wire along the spine (about 20%) and the
+# egress and fan-out logic in front of its next register (about 55%). At
+# 40% the top missed by 71 ps on inv_valid into the fan-out buffers. The scan input comes from a lockup latch in the top
 # that opens on the falling edge of the group 0 clock, so it changes near 50%
 # of the period and is given 60%.
 set outside [at_mean_arrival clk]
@@ -109,7 +110,7 @@ set_input_delay  {*}$outside -max [expr {0.35 * $period}] $functional_inputs
 set_input_delay  {*}$outside -min 0                       $functional_inputs
 set_input_delay  {*}$outside -max [expr {0.35 * $period}] $control_inputs
 set_input_delay  {*}$outside -min 0                       $control_inputs
-set_output_delay {*}$outside -max [expr {0.60 * $period}] $functional_outputs
+set_output_delay {*}$outside -max [expr {0.80 * $period}] $functional_outputs
 set_output_delay {*}$outside -min 0                       $functional_outputs
 
 set_input_delay  {*}$outside -max [expr {0.60 * $period}] [get_ports scan_in*]
