@@ -1,0 +1,55 @@
+# ===========================================================================
+# merge_gds.py : final DEF to GDS with the cell layouts
+# ===========================================================================
+
+import os
+import sys
+
+import klayout.db as db
+
+technology = db.Technology()
+technology.load(os.environ["LAYER_TECH"])
+
+options = technology.load_layout_options
+lefdef = options.lefdef_config
+lefdef.lef_files = [os.environ["TECH_LEF"]] + os.environ["SC_LEFS"].split() + os.environ["MACRO_LEFS"].split()
+lefdef.read_lef_with_def = False
+
+# Cells with a FOREIGN layout are taken from the kit's GDS
+lefdef.macro_resolution_mode = 0
+lefdef.macro_layout_files = os.environ["CELL_GDS"].split()
+options.lefdef_config = lefdef
+
+layout = db.Layout()
+layout.read(os.environ["INPUT_DEF"], options)
+
+# The platform has no layout of the SRAMs, so each is drawn from its LEF
+# (outline, pins and labels) in place of the empty cell.
+abstract_options = technology.load_layout_options
+abstract_lefdef = abstract_options.lefdef_config
+abstract_lefdef.lef_files = [os.environ["TECH_LEF"]]
+abstract_options.lefdef_config = abstract_lefdef
+
+for path in os.environ["MACRO_LEFS"].split():
+    abstract = db.Layout()
+    abstract.read(path, abstract_options)
+    for source in abstract.each_cell():
+        target = layout.cell(source.name)
+        if target is not None and target.is_empty():
+            target.copy_tree(source)
+
+# Every placed cell must now have a layout
+missing = []
+for cell in layout.each_cell():
+    if cell.is_empty() and cell.parent_cells() > 0:
+        missing.append(cell.name)
+if missing:
+    sys.stderr.write("merge_gds: no layout for %d cells, first %s\n" % (len(missing), ", ".join(missing[:5])))
+    sys.exit(1)
+
+save = db.SaveLayoutOptions()
+save.format = "GDS2"
+temporary = os.environ["OUTPUT_GDS"] + ".tmp"
+layout.write(temporary, save)
+os.replace(temporary, os.environ["OUTPUT_GDS"])
+print("merge_gds: %d cells, top %s, written to %s" % (layout.cells(), layout.top_cell().name, os.environ["OUTPUT_GDS"]))
