@@ -62,6 +62,8 @@ function_job=$!
 step place_bank make LEVEL=jdir_bank THREADS="$THREADS" place
 step early_bank signoff run signoff/jdir_bank.toml --early build/jdir_bank/placed.def --out "$OUT/early_bank"
 step floorplan_bank make LEVEL=jdir_bank check-floorplan
+step route_bank make LEVEL=jdir_bank THREADS="$THREADS" final
+step route_check_bank python3 tests/check_route.py jdir_bank
 step place_top make LEVEL=jdir_top THREADS="$THREADS" place
 step early_top signoff run signoff/jdir_top.toml --early build/jdir_top/placed.def --out "$OUT/early_top"
 step floorplan_top make LEVEL=jdir_top check-floorplan
@@ -80,6 +82,7 @@ step selftest_crossgroup make check-crossgroup-selftest
 step selftest_shares make check-shares-selftest
 step selftest_scan_flush make check-scan-flush-selftest
 step selftest_reset_sim make check-reset-sim-selftest
+step selftest_route bash tests/check_route.selftest.sh
 
 wait "$function_job"
 read -r fpassed ffailed ffailures <"$OUT/function.status" || true
