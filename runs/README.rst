@@ -21,10 +21,19 @@ P1      fd136fd     jdir_bank  detailed place     +41.6     0            +18.4  
 P2      fd136fd     jdir_top   detailed place     -40.2     -12.02       +34.3      --        --     86,673          die 496.80 x 336.42 um, ``top-floorplan.rst``
 B1      fd136fd     both       RTL testbench      --        --           --         --        --     --              9 of 11 runs pass, ``bench-first.rst``
 C1      86ee876     both       early sign-off     --        --           --         --        --     --              sdc, constrained, exceptions pass at both levels
+P3      9bfee58     jdir_bank  detailed place     +2.0      0            +18.3      --        --     72,670, 61.6%   after the victim fixes and the 20% output budget
+P4      9bfee58     jdir_top   detailed place     0.0       0            +32.0      --        --     86,375          ``top-timing.rst``
+R1      9bfee58     jdir_bank  final (routed)     +3.3      0            +5.8 (FF)  0         0      73,466, 62.0%   skew 37.4 ps SS, 560 hold buffers (0.38%)
+B2      9bfee58     both       RTL testbench      --        --           --         --        --     --              10 of 11 runs pass (ecc expects the former rule)
+C2      9bfee58     both       early sign-off     --        --           --         --        --     --              sdc, constrained, exceptions, grid pass at both levels
+T1      8e6264e+    jdir_top   clock tree         0.0       0            +5.2 (FF)  --        --     --              scratch, own tree script, routed partition views
+T3      8e6264e+    jdir_top   detailed route     -77.2     -13.9        -3.5 (FF)  11,298    968    --              scratch, not converged
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
-Runs P1, P2 and B1 are one run of ``make ci`` in a clean clone of the
+Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
+the commit after 8e6264e and partition views written from the routed
+partition; they are recorded in the layout flow's description, section 9.7.
+Runs P1, P2 and B1, and P3, P4, R1, B2 and C2, are each one run of ``make ci`` in a clean clone of the
 commit given. Its figures equal those of the working build of the same
-commit, since the flow is repeatable at a fixed thread count (8). Overflow
-and DRC counts wait for global and detailed routing, which no run has
-reached yet.
+commit, since the flow is repeatable at a fixed thread count (8). The overflow
+of T3 is counted at global routing, in tracks.
