@@ -147,7 +147,9 @@ if {[llength $regfiles] != 2} {
 set regfile_master [[lindex $regfiles 0] getMaster]
 set regfile_width  [ord::dbu_to_microns [$regfile_master getWidth]]
 set regfile_height [ord::dbu_to_microns [$regfile_master getHeight]]
-set regfile_y      [snap [expr {$center_y - $regfile_height / 2}] $row_height]
+# The regfiles' M4 pins sit on the 0.048 um M4 track grid only when the
+# macro's origin does; 2.16 um is a multiple of both that and the row height.
+set regfile_y      [snap [expr {$center_y - $regfile_height / 2}] 2.16]
 
 # Pins lie on the west edge at R0, so the west regfile is mirrored about y.
 set west_x [snap [expr {0.25 * $die_width - $regfile_width / 2}] 0.432]
