@@ -38,10 +38,14 @@ File                       Contents
 
 ``clk`` runs at ``+period_ns`` (0.909 ns by default), ``shift_clk`` at 5.0 ns
 and ``tck`` at 20.0 ns with a 3.7 ns offset, so that ``tck`` is asynchronous
-to the other two. Each clock can be stopped low. Every run starts with all
-clocks stopped, drives ``rst_n`` low 0.5 ns in so that asynchronous resets
-see an edge, pulses ``tap_reset`` for 10 ns to force the functional mode from
-any power-up state, starts the clocks and holds ``rst_n`` low for 20 more
+to the other two. Each clock can be stopped low. Every input of the block is
+given a defined value in its declaration, so it holds that value from time 0
+even when the simulator starts the bench's variables at random, as the
+gate-level runs do. In particular ``tap_reset`` starts low, so that its first
+pulse always has a rising edge. Every run starts with all clocks stopped,
+drives ``rst_n`` low 0.5 ns in so that asynchronous resets see an edge,
+pulses ``tap_reset`` for 10 ns to force the functional mode from any
+power-up state, starts the clocks and holds ``rst_n`` low for 20 more
 cycles. No output is judged before ``rst_n`` has been low for 5 cycles.
 
 Channel inputs and ``pt_in`` change one fifth of a ``clk`` period after the
@@ -85,6 +89,8 @@ Order on a channel                      Responses to one region on one channel a
 ``INVALIDATE``                          Line scope has a zero present field, region scope a region base address. A chiplet never has two open with one tag.
 ``IO_DATA``                             State and sharers agree (0 with none, 2 with one). Every chiplet that held the line from the request to the response is in ``sharers``, and one that held it exclusive makes state 2 with only itself.
 Exact outcome                           Response opcode, ``INVALIDATE`` targets, scope and present field, and ``IO_DATA`` state and sharers equal those of the directory model (section 1.5).
+``ERROR``                               A request that the directory model sees miss in a set holding a way with a double error gets ``ERROR`` and no ``INVALIDATE``, in every region. ``ERROR`` is refused everywhere else, except in such a set where a victim may have left the model behind.
+Region-set walk                         In the walk of the collisions run, a miss in a full set sends a region ``INVALIDATE`` for exactly one member, and never for one of the two members used last.
 Latency                                 In the latency test, a request sampled at edge t is answered at edge t + 9, or its first ``INVALIDATE`` leaves at t + 9 (section 3.6).
 Credits                                 A partner never holds more than 8 request or 4 acknowledgment credits, never gets a flit without an egress credit, and never gives more than 15.
 Reset                                   From the fifth cycle of ``rst_n`` low until the first credit after the sweep, no flit and no credit leave the block. The first credit comes 256 to 320 cycles after ``rst_n`` rises.
@@ -104,12 +110,23 @@ region whose line entries are all shared. It is applied when a response
 arrives, because requests to one region are completed in the order of their
 responses (section 3.4). The victim choice is left to the block, so a region
 is checked exactly only while no set and no line set that it uses can have
-overflowed. The model counts every region of a set and every region of a line
-set group (address bits 13:10) over all sub-banks, so that the rule does not
-depend on the hash, and stops the exact checks of a set with more than 4
-regions or a group with more than 2. The coherence checks of section 1.4 stay
-on for every region. A region with an injected double error is left out of all
-checks on its lines.
+overflowed. The model counts every region of a set over all sub-banks, so
+that the rule does not depend on the hash, and stops the exact checks of a
+set with more than 4 regions. Only a region that may have been split owns
+line entries, so only such regions are counted in a line set group (address
+bits 13:10), and a split region in a group with more than 2 loses its exact
+checks. A region is taken as possibly split from the first ``WRITE`` that
+finds it shared with another chiplet or split in the model, or that arrives
+while another request to it is open. The coherence checks of section 1.4 stay
+on for every region.
+
+The test marks each injected double error in the model once the write that
+carries it has been answered. The region or line entry is dropped and its
+set, or line set, is marked for its sub-bank until the next ``rst_n``. A
+request whose region misses in a marked set, or whose line misses in a marked
+line set of a split region, is then expected to get ``ERROR`` and to change
+nothing (interface, section 5.2). Such a miss is not counted as a region of
+its set, because it allocates nothing.
 
 The model also counts the rows that each outcome writes, for the mixed run's
 figure. A miss allocation, an update that changes an entry and an eviction
@@ -172,15 +189,32 @@ exact checks and latency checks.
        eviction that must not pass a pending write grant, a full in-flight
        table whose oldest request needs a victim entry (both orders), and a
        merge beside a neighbouring region that is read during the merge.
+       Last, a walk of region sets 139 and 167 in all eight sub-banks at
+       once: two hits a set, then one miss a set, the two sets of a sub-bank
+       back to back, ten times. With the 3-bit tree of each set the victim is
+       never one of the two regions used last.
    * - ``+test=ecc``
      - Injection through ``INJECT``: a single error in the region store
-       (corrected, counted, cleared), a double error in one way while the
-       other three ways of its set are written, a double error in a line entry
-       (exactly one ``ERROR``), a single error in a line entry, and the error
-       flags in the test register.
+       (corrected, counted, cleared). A single error in every way of a full
+       region set and in both ways of a line set, in each sub-bank, each read
+       back exactly, with at least 48 corrections counted and the count kept
+       across writes of other registers. Then, in sub-banks 5 and 4, a double
+       error in the last way of a full set: an armed injection leaves the
+       other sub-banks alone, hits on the other three ways rewrite both rows
+       and are served, and an I/O read and a read of the errored region and a
+       write, read and eviction of a new region in the set get exactly
+       ``ERROR`` and leave the set as it was. A double error in a line entry
+       beside a second split region of the same line sets (a miss in either
+       region's line set gets ``ERROR``, a hit on the other way is served),
+       a single error in a line entry, and the error flags in the test
+       register.
    * - ``+test=credits``
      - A partner with 4 egress credits and one with 15, each withholding, gets
-       exactly that many flits. All partners withhold egress for 300 cycles in
+       exactly that many flits. Chiplet 7 owns six regions and shares a full
+       set in every sub-bank and stops taking flits, while six chiplets read
+       its regions and a seventh misses in each full set, so that invalidation
+       requests with and without a grant queue in every sub-bank for 300
+       cycles. All partners withhold egress for 300 cycles in
        traffic. ``SCRATCH``, ``ID``, ``STATUS``, read-only and unused registers
        in traffic. Four bad opcodes of both classes, counted and cleared, then
        65,600 bad flits, after which ``PROTOCOL_ERRORS`` must read 0xFFFF.
@@ -220,65 +254,53 @@ Figure                          Value        Run               Note
 ----------------------
 
 The results on the RTL in the sign-off simulator (Verilator 5.046) are given
-in the following table. The RTL was still changing while these runs were
-made, and the table holds the last set. All eleven runs took 4.6 s of
-simulation together.
+in the following table, from the run ``build/h_tb2/bench`` of the top's
+sign-off configuration. The partition's configuration
+(``build/h_tb2/bench_bank``) gave the same results. All eleven runs took
+11.9 s of simulation together.
 
 =======================================  ========  ======  ======================================
 Run                                      Cycles    Time    Result
 =======================================  ========  ======  ======================================
-``+test=workload``                       3,134     0.2 s   pass
-``+test=mixed``                          4,002     0.3 s   pass
-``+test=shift``                          2,323     0.2 s   pass
-``+test=resets``                         16,210    0.9 s   pass
-``+test=tap``                            4,858     0.3 s   pass
-``+test=collisions``                     9,690     0.5 s   fail, latency (section 4.3)
-``+test=ecc``                            846       0.1 s   pass
-``+test=credits``                        10,578    0.6 s   pass
-``+test=random +seed=1``                 12,698    0.7 s   pass, 5,000 exact checks
-``+test=random +seed=2 +pool=victim``    6,638     0.4 s   fail, hang (section 4.3)
-``+test=random +seed=4 +pool=victim``    5,435     0.3 s   fail, false response (section 4.3)
+``+test=workload``                       3,134     0.7 s   pass, 20,448 exact checks
+``+test=mixed``                          4,072     0.7 s   pass
+``+test=shift``                          2,208     0.8 s   pass
+``+test=resets``                         16,210    1.4 s   pass
+``+test=tap``                            4,858     0.7 s   pass
+``+test=collisions``                     10,610    0.9 s   fail, region-set walk (section 4.3)
+``+test=ecc``                            3,351     0.4 s   pass, 309 exact checks
+``+test=credits``                        11,088    1.6 s   pass
+``+test=random +seed=1``                 12,698    1.6 s   pass, 5,000 exact checks
+``+test=random +seed=2 +pool=victim``    15,929    1.5 s   pass
+``+test=random +seed=4 +pool=victim``    16,741    1.8 s   pass
 =======================================  ========  ======  ======================================
 
-The eleven runs reach 1,366 of the 1,379 line coverage points of the RTL
-(99.1%) in the sign-off simulator's line coverage. The 13 points left are in
-``jdir_lookup_pipe``, ``jdir_split_merge`` and ``jdir_config``. Branch
-coverage was not measured.
+4.2 Random start states
+-----------------------
 
-4.2 Four-state simulator
-------------------------
-
-The first nine runs were also run in the four-state simulator, with the same
-results. The runs ``resets``, ``tap`` and ``shift`` were run again with the
-block's registers and memories started from three random two-state values,
-and all passed. These runs are not part of sign-off.
+The runs were repeated on the RTL in the sign-off simulator from all ones
+(``+verilator+rand+reset+1``) and from random values with seeds 1, 2 and 3
+(``+verilator+rand+reset+2``), on a build with ``--x-initial unique``. Every
+run except ``collisions`` passed from every start, and ``collisions`` failed
+as section 4.3 gives. Before ``tap_reset`` had its value from time 0, every
+run from all ones failed in the first cycles of ``rst_n``, because the pulse
+found ``tap_reset`` already high and left the block in a test mode. The
+gate-level runs of sign-off were not made, because no synthesized or layout
+netlist was built for these runs.
 
 4.3 Misses
 ----------
 
-The following misses of the RTL stay in the runs until they are fixed.
+The following miss of the RTL stays in the runs until it is fixed.
 
-================================  ======================================================================================
-Run                               Miss
-================================  ======================================================================================
-``collisions``                    Every uncontended request is answered 9 cycles after it is sampled, and a write's first ``INVALIDATE`` leaves after 9 cycles. Section 3.6 of the interface gives 10. Either the block or the interface must change.
-``random +seed=2 +pool=victim``   The block stops answering at cycle 2,638 with 86 requests outstanding, no ``INVALIDATE`` open, every request credit held by the block and egress credits free on every channel. Seeds 3, 6 and 9 hang the same way.
-``random +seed=4 +pool=victim``   A ``GRANT_SHARED`` with tag 0 reaches chiplet 0 with no request of that tag, a request of another chiplet to the same set is never answered, and later responses to its region overtake it. With seed 7 the same false response carries the address of another line and grants it while a third chiplet holds it exclusive.
-================================  ======================================================================================
+================  ==============================================================================================
+Run               Miss
+================  ==============================================================================================
+``collisions``    In the region-set walk, from the third step on, a miss in a full set takes a way without any region ``INVALIDATE``. In sub-bank 5, set 167, region 0x7a0a7 was shared by chiplets 1 and 7 (``IO_DATA`` state 1), the miss of region 0x998a7 was granted, and the next ``IO_DATA`` of 0x7a0a7 gave state 0 with no ``INVALIDATE`` sent. Both chiplets still hold its lines. The walk fails in 37 of 160 set-steps.
+================  ==============================================================================================
 
-The following misses were found outside the sign-off runs, by starting the
-sign-off simulator with random values in every uninitialised variable
-(``+verilator+rand+reset+1`` for all ones, ``+verilator+rand+reset+2`` with
-``+verilator+seed`` 1 to 11, on a build with ``--x-initial unique``). The
-gate-level runs of sign-off start the same way.
-
-==========================  ======================================================================================
-Start state                 Miss
-==========================  ======================================================================================
-All ones, seed 3            Channel 0 drives ``tx_valid`` and ``rx_credit`` high from the fifth cycle of ``rst_n`` low onwards. From all ones the block never returns a credit.
-Seeds 1 and 8               The first credit comes 240 cycles after ``rst_n`` rises, before a 256-cycle sweep can have ended.
-Seed 9                      An assertion of the RTL (request queue overflow in ``jdir_subbank``) stops the run 17 ns in, before ``rst_n`` has acted.
-==========================  ======================================================================================
+Because this run fails on the RTL, sign-off measures neither coverage nor
+mutants (section 4.5), and both stand in the pending list for each level.
 
 4.4 Checks seen to fail
 -----------------------
@@ -296,22 +318,83 @@ Response one cycle late                             Latency
 Credits returned 50 cycles before the sweep ends    Reset
 Region never held in flight                         Acknowledged before response
 ``IO_DATA`` sharers missing chiplet 0               ``IO_DATA`` exact and held-line checks
-``PROTOCOL_ERRORS`` without saturation               Configuration
+``PROTOCOL_ERRORS`` without saturation              Configuration
 Mode changed with ``clk`` running (bench edited)    Mode change assertion
 ==================================================  ===========================================================
 
-On the RTL, the latency and watchdog checks and the unknown-tag and order
-checks have failed, as section 4.3 lists.
+The ``ERROR`` check was seen to fail on the RTL with the ``ecc`` test
+edited, once with the double error marked in the wrong region of set 44
+(``ERROR`` expected, a grant received) and once with the line entry's double
+error left unmarked (a grant expected, ``ERROR`` received). The region-set
+walk fails on the RTL as section 4.3 gives. The latency, watchdog,
+unknown-tag and order checks failed on earlier RTL.
+
+4.5 Coverage and mutants
+------------------------
+
+Sign-off measures both only when every run passes. The last runs in which
+every run passed were made with the double-error rule and the defined start
+of ``tap_reset`` in place, before the ECC sweep, the invalidation backpressure
+and the region-set walk were added. Their results are given in the following
+table.
+
+=============================  ===================  ===================  ==========================================
+Check                          Top                  Partition            Run
+=============================  ===================  ===================  ==========================================
+Line and branch coverage       pass (bar 90%)       pass (bar 90%)       ``build/h_tb2/mut_top``, ``build/h_tb2/mut_bank``
+Mutants, all modules           24 of 30 (bar 26)    18 of 30 (bar 26)    as above
+Mutants, control logic         pass (bar 14)        13 of 20 (bar 14)    as above
+=============================  ===================  ===================  ==========================================
+
+Five points stayed unreached at both levels: a waiting entry whose blocker
+is freed as it is killed (``jdir_inflight_table``), two region rewrites and
+a line double-error branch (``jdir_lookup_pipe``), and a merge that finds no
+line entry (``jdir_split_merge``). The later run of the top in
+``build/h_tb2/mut_top`` stopped on the failing run and replaced that
+record, so the top's percentages are not kept.
+
+The new tests were run against the partition's survivors by rebuilding the
+sign-off's mutant bench with the new testbench. The survivors that now fail
+a run are given in the following table.
+
+=======  ======================================================================  ==============================
+Mutant   Change                                                                  Now failing run
+=======  ======================================================================  ==============================
+7        Pseudo-LRU bit of region set 139 stuck, odd sub-banks                   ``collisions`` (walk)
+13       Line ECC correction flips every bit, way 0, even sub-banks              ``ecc``
+18       Pseudo-LRU bypass taken for every set                                   ``collisions`` (walk)
+23       Exclusive state constant inverted in the engine start, odd sub-banks    ``ecc``
+24       Region ECC decode flips bit 52, way 3, even sub-banks                   ``ecc``, ``collisions``
+29       Region way 0 taken as free, even sub-banks                              ``ecc``, ``collisions``
+97       Invalidation queue skips entries, odd sub-banks                         ``credits``
+100      Invalidation queue loses the grant bit, even sub-banks                  ``credits``
+104      Pseudo-LRU bypass valid inverted                                        ``collisions`` (walk)
+109      Invalidation queue pops without a token, even sub-banks                 ``credits``
+=======  ======================================================================  ==============================
+
+A ``collisions`` failure is counted only where its message differs from the
+miss of section 4.3. Mutants 0, 14, 16, 17, 25 and 28 of the draw for all
+modules and 96, 101 and 103 of the control draw still survive. Outside
+``collisions`` the new tests bring the partition to 22 of 30 and 16 of 20,
+which meets the control bar and not the bar for all modules. The top's
+survivors in the pseudo-LRU bypass (5), the injection decode of bank 1 (13),
+the region ECC decode of sub-bank 7 (17), the pseudo-LRU bit of set 167 in
+sub-bank 2 (23) and the uncorrectable counter clear (98) are aimed at by the
+new ``ecc`` and walk checks, and were not run again. The survivor in the
+shift stagger chain (25) changes only the shift clocks, which no functional
+run observes, and the one in the receive arbiter (22) was not addressed.
 
 5 Limits of the bench
 =====================
 
 The bench does not check ``scan_out``, because the RTL has no scan chains.
 A victim choice is not predicted, so regions in overflowing sets get the
-coherence checks but not the exact ones. ECC counters are checked against a
-range, because the interface does not say whether a lookup that reads an
-errored row more than once counts it more than once. The random start state
-of section 4.2 and 4.3 was applied by hand and is not part of the runs.
+coherence checks but not the exact ones. The walk checks only the property of
+a 3-bit tree that the two regions used last are kept, and only in sets 139
+and 167. ECC counters are checked against a range, because the interface
+does not say whether a lookup that reads an errored row more than once
+counts it more than once. The random start states of section 4.2 were
+applied by hand and are not part of the runs.
 
 6 Open points of the interface
 ==============================
@@ -333,10 +416,8 @@ way, and each should be stated there.
 * ``IO_DATA`` for a line that is not present in a shared or exclusive region
   is taken as state 0 with no sharers. An ``I/O read`` is taken to be ordered
   with other requests to its region.
-* The interface does not say what a request to a region whose entry has a
-  double error gets. The bench accepts ``ERROR`` or a normal response and
-  drops the region from all checks, although a new entry for that region
-  can grant a line that a chiplet still holds.
+* The interface does not say whether a lookup updates the pseudo-LRU bits on
+  a hit. The walk takes a ``READ`` that adds a line as a use.
 * A response held at the top by a chiplet that withholds egress credits also
   holds back other chiplets' responses from the same sub-bank. The interface
   does not forbid this, and the ``credits`` run tests one chiplet at a time.

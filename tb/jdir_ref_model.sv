@@ -7,7 +7,7 @@ package jdir_ref_model_pkg;
   import jdir_pkg::*;
   import jdir_chiplet_pkg::*;
 
-  // Request sampled at edge t, answer sampled at edge t + 10 without contention
+  // Request sampled at edge t, answer sampled at edge t + 9 without contention
   localparam int LOOKUP_LATENCY = 9;
 
   // ==========================================================================
@@ -67,14 +67,53 @@ package jdir_ref_model_pkg;
 
   class jdir_directory;
 
-    region_entry_t regions [bit [37:0]];
-    line_entry_t   lines   [bit [41:0]];
+    region_entry_t regions    [bit [37:0]];
+    line_entry_t   lines      [bit [41:0]];
+    bit            lost_sets  [int];
+    bit            lost_lines [int];
     int            merges = 0;
     int            splits = 0;
 
     function void clear();
       regions.delete();
       lines.delete();
+      lost_sets.delete();
+      lost_lines.delete();
+    endfunction
+
+    // ------------------------------------------------------------ double errors
+    // Sets are kept per sub-bank, because each sub-bank has its own stores
+    function automatic int region_set_key(bit [41:0] line);
+      return int'(subbank_of(line)) * 256 + int'(line[11:4]);
+    endfunction
+
+    function automatic int line_set_key(bit [41:0] line);
+      return int'(subbank_of(line)) * 256 + int'(line[7:0]);
+    endfunction
+
+    // The entry is gone from the store and its way stays locked until rst_n
+    function void lose_region(bit [41:0] line);
+      regions.delete(line[41:4]);
+      lost_sets[region_set_key(line)] = 1;
+    endfunction
+
+    function void lose_line(bit [41:0] line);
+      lines.delete(line);
+      lost_lines[line_set_key(line)] = 1;
+    endfunction
+
+    // A miss in a set, or in the line set of a split region, that holds a
+    // way with a double error
+    function automatic bit error_miss(bit [41:0] line);
+      if (!regions.exists(line[41:4]))
+        return lost_sets.exists(region_set_key(line));
+      if (regions[line[41:4]].state == REGION_SPLIT && !lines.exists(line))
+        return lost_lines.exists(line_set_key(line));
+      return 0;
+    endfunction
+
+    function automatic bit may_error(bit [41:0] line);
+      return lost_sets.exists(region_set_key(line)) || lost_lines.exists(line_set_key(line));
     endfunction
 
     function automatic bit has_exclusive_line(bit [37:0] region, bit [15:0] present);
@@ -128,9 +167,15 @@ package jdir_ref_model_pkg;
       own        = 8'(1) << chiplet;
       hit        = regions.exists(region);
       entry      = hit ? regions[region] : '0;
-      original     = entry;
+      original   = entry;
       line_hit   = lines.exists(line);
       line_entry = line_hit ? lines[line] : '0;
+
+      // Nothing changes on a double-error miss
+      if (error_miss(line)) begin
+        result.response = OP_ERROR;
+        return result;
+      end
 
       case (op)
 
@@ -290,7 +335,6 @@ package jdir_ref_model_pkg;
     // ---------------------------------------------------------------- options
     bit exact_enable    = 1;
     bit latency_check   = 0;
-    bit allow_error     = 0;
     int max_errors      = 20;
 
     // ---------------------------------------------------------------- counts
@@ -313,11 +357,13 @@ package jdir_ref_model_pkg;
     jdir_invalidation open_inval   [int];
     jdir_invalidation window       [bit [37:0]][$];
     bit [15:0]        permission   [bit [41:0]];
+    bit [37:0]        region_log   [$];
     longint           changed      [longint];
     int               set_count    [int];
     int               group_count  [int];
     bit               seen_region  [bit [37:0]];
-    bit               poisoned     [bit [37:0]];
+    bit               split_region [bit [37:0]];
+    int               in_flight    [bit [37:0]];
 
     // ---------------------------------------------------------------- registers
     bit [31:0] scratch;
@@ -364,7 +410,9 @@ package jdir_ref_model_pkg;
       set_count.delete();
       group_count.delete();
       seen_region.delete();
-      poisoned.delete();
+      split_region.delete();
+      in_flight.delete();
+      region_log.delete();
       scratch           = '0;
       inject            = '0;
       bad_flits         = 0;
@@ -449,15 +497,16 @@ package jdir_ref_model_pkg;
     endfunction
 
     // ---------------------------------------------------------------- exactness
-    // A region is checked exactly while no set or line set it uses can have
-    // held more entries than its ways, counted over every sub-bank so that the
-    // rule does not depend on the hash.
+    // A region is checked exactly while no set it uses can have held more
+    // entries than its ways, counted over every sub-bank so that the rule
+    // does not depend on the hash. Only regions that can have been split own
+    // line entries, so only they count toward a line set group.
     function bit exact(bit [37:0] region);
-      if (!exact_enable || poisoned.exists(region))
+      if (!exact_enable)
         return 0;
       if (set_count.exists(int'(region[7:0])) && set_count[int'(region[7:0])] > 4)
         return 0;
-      if (group_count.exists(int'(region[3:0])) && group_count[int'(region[3:0])] > 2)
+      if (split_region.exists(region) && group_count[int'(region[3:0])] > 2)
         return 0;
       return 1;
     endfunction
@@ -468,14 +517,28 @@ package jdir_ref_model_pkg;
       seen_region[region] = 1;
       if (!set_count.exists(int'(region[7:0])))
         set_count[int'(region[7:0])] = 0;
+      set_count[int'(region[7:0])]++;
+    endfunction
+
+    function void note_split(bit [37:0] region);
+      if (split_region.exists(region))
+        return;
+      split_region[region] = 1;
       if (!group_count.exists(int'(region[3:0])))
         group_count[int'(region[3:0])] = 0;
-      set_count[int'(region[7:0])]++;
       group_count[int'(region[3:0])]++;
     endfunction
 
-    function void poison(bit [37:0] region);
-      poisoned[region] = 1;
+    // A WRITE can split its region when the model holds it shared with
+    // another chiplet or split, or when another request to it is still open
+    function automatic bit may_split(int chiplet, bit [37:0] region);
+      region_entry_t entry;
+      if (in_flight.exists(region) && in_flight[region] > 0)
+        return 1;
+      if (!directory.regions.exists(region))
+        return 0;
+      entry = directory.regions[region];
+      return entry.state == REGION_SPLIT || (entry.state == REGION_SHARED && (entry.sharers & ~(8'(1) << chiplet)) != 0);
     endfunction
 
     // ---------------------------------------------------------------- ingress
@@ -500,9 +563,14 @@ package jdir_ref_model_pkg;
       record.data     = flit[31:0];
       record.sent     = sample;
       pending[tag_key(chiplet, tag)] = record;
-      if (op inside {OP_READ, OP_WRITE, OP_EVICT, OP_IOREAD})
+      if (op == OP_WRITE && may_split(chiplet, line[41:4]))
+        note_split(line[41:4]);
+      if (op inside {OP_READ, OP_WRITE, OP_EVICT, OP_IOREAD}) begin
         region_order[order_key(chiplet, line[41:4])].push_back(int'(tag));
-      if (op inside {OP_READ, OP_WRITE})
+        in_flight[line[41:4]] = in_flight.exists(line[41:4]) ? in_flight[line[41:4]] + 1 : 1;
+      end
+      // A miss that must get ERROR allocates nothing, so it takes no way
+      if (op inside {OP_READ, OP_WRITE} && !directory.error_miss(line))
         note_region(line[41:4]);
       if (op == OP_EVICT)
         set_permission(chiplet, line, 2'd0);
@@ -574,6 +642,8 @@ package jdir_ref_model_pkg;
 
       open_inval[key] = inval;
       window[inval.line[41:4]].push_back(inval);
+      if (inval.scope)
+        region_log.push_back(inval.line[41:4]);
 
       // Drop the lines before the acknowledgment
       if (!inval.scope)
@@ -597,6 +667,7 @@ package jdir_ref_model_pkg;
       longint           okey;
       jdir_invalidation list [$];
       bit               checked;
+      bit               error_expected;
 
       op      = flit[95:92];
       region  = record.line[41:4];
@@ -606,18 +677,31 @@ package jdir_ref_model_pkg;
       if (op == OP_ERROR)
         errors_seen++;
 
+      // ERROR is required for a miss that the model sees in a set with a
+      // double-error way. Where a victim may have left the model behind,
+      // ERROR is allowed in such a set but not required.
       case (record.op)
         OP_READ:  expected = OP_GRANT_SHARED;
         OP_WRITE: expected = OP_GRANT_EXCLUSIVE;
         OP_EVICT: expected = OP_EVICT_DONE;
         default:  expected = OP_IO_DATA;
       endcase
-      if (op != expected && !(op == OP_ERROR && allow_error))
-        fail($sformatf("chiplet %0d tag %0d: opcode %0h for request %0h", chiplet, tag, op, record.op));
+      error_expected = directory.error_miss(record.line);
+      if (error_expected)
+        expected = OP_ERROR;
+      if (op != expected && !(op == OP_ERROR && !exact(region) && directory.may_error(record.line)))
+        fail($sformatf("chiplet %0d tag %0d: opcode %0h for request %0h to %h, expected %0h",
+                       chiplet, tag, op, record.op, record.line, expected));
       if (flit[83:42] != record.line)
         fail($sformatf("chiplet %0d tag %0d: address %h for %h", chiplet, tag, flit[83:42], record.line));
       if (op == OP_IO_DATA ? flit[31:0] != 0 : flit[41:0] != 0)
         fail($sformatf("chiplet %0d tag %0d: nonzero unused bits %h", chiplet, tag, flit));
+
+      if (in_flight.exists(region)) begin
+        in_flight[region]--;
+        if (in_flight[region] == 0)
+          in_flight.delete(region);
+      end
 
       // Order of responses to one region on one channel
       okey = order_key(chiplet, region);
@@ -648,7 +732,7 @@ package jdir_ref_model_pkg;
       end
 
       // Expected outcome
-      checked = exact(region) && op != OP_ERROR;
+      checked = (exact(region) && op != OP_ERROR) || error_expected;
       outcome = directory.access(chiplet, record.op, record.line);
       rows   += outcome.rows;
       if (checked) begin
@@ -666,7 +750,7 @@ package jdir_ref_model_pkg;
       end
 
       // Permissions seen by the chiplets
-      if (poisoned.exists(region) || op == OP_ERROR)
+      if (op == OP_ERROR)
         return;
       case (op)
         OP_GRANT_SHARED: begin

@@ -51,23 +51,26 @@ module jdir_tb;
   // Device under test
   // ==========================================================================
 
-  logic            rst_n = 1'b1;
-  logic [95:0]     rx_flit   [PORTS];
-  logic            rx_valid  [PORTS];
-  logic [1:0]      rx_credit [PORTS];
-  logic [95:0]     tx_flit   [PORTS];
-  logic            tx_valid  [PORTS];
-  logic            tx_credit [PORTS];
-  logic [1087:0]   pt_in;
+  // Every input has its value from time 0. Gate-level runs start the bench's
+  // variables at random, and a tap_reset that starts high would give its
+  // first pulse no rising edge.
+  logic            rst_n       = 1'b1;
+  logic [95:0]     rx_flit     [PORTS] = '{default: '0};
+  logic            rx_valid    [PORTS] = '{default: 1'b0};
+  logic [1:0]      rx_credit   [PORTS];
+  logic [95:0]     tx_flit     [PORTS];
+  logic            tx_valid    [PORTS];
+  logic            tx_credit   [PORTS] = '{default: 1'b0};
+  logic [1087:0]   pt_in       = '0;
   logic [1087:0]   pt_out;
-  logic            tap_tdi;
+  logic            tap_tdi     = 1'b0;
   logic            tap_tdo;
-  logic            tap_capture;
-  logic            tap_shift;
-  logic            tap_update;
-  logic            tap_select;
-  logic            tap_reset;
-  logic [63:0]     scan_in;
+  logic            tap_capture = 1'b0;
+  logic            tap_shift   = 1'b0;
+  logic            tap_update  = 1'b0;
+  logic            tap_select  = 1'b0;
+  logic            tap_reset   = 1'b0;
+  logic [63:0]     scan_in     = '0;
   logic [63:0]     scan_out;
 
   jdir_top dut (
@@ -123,10 +126,10 @@ module jdir_tb;
   bit            reset_acted   = 1'b0;
   int            pt_good       = 0;
   logic [1087:0] pt_last       = '0;
-  logic [95:0]   next_rx_flit   [PORTS];
-  logic          next_rx_valid  [PORTS];
-  logic          next_tx_credit [PORTS];
-  logic [1087:0] next_pt_in;
+  logic [95:0]   next_rx_flit   [PORTS] = '{default: '0};
+  logic          next_rx_valid  [PORTS] = '{default: 1'b0};
+  logic          next_tx_credit [PORTS] = '{default: 1'b0};
+  logic [1087:0] next_pt_in             = '0;
 
   initial begin
     model = new();
@@ -919,6 +922,76 @@ module jdir_tb;
     end
   endtask
 
+  // Region sets walked in every sub-bank at once. With the 3-bit tree of
+  // each set, the victim of a miss is never one of the two regions used
+  // last. Every region has a sharer, so its eviction shows as a region
+  // INVALIDATE. The two sets of a sub-bank are used back to back.
+  task automatic plru_walk(int steps);
+    localparam int SETS = 2;
+    int        set_of [SETS] = '{139, 167};
+    bit [41:0] member [TOTAL_SUBBANKS][SETS][4];
+    int        uses   [bit [41:0]];
+    int        fresh;
+    fresh = 0;
+
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int p = 0; p < SETS; p++)
+        for (int k = 0; k < 4; k++) begin
+          member[s][p][k] = line_of(s, set_of[p], 200 + fresh, 0);
+          fresh++;
+          issue(7, OP_READ, member[s][p][k]);
+        end
+    wait_idle();
+
+    for (int n = 0; n < steps; n++) begin
+      int        pick [TOTAL_SUBBANKS][SETS][2];
+      bit [41:0] miss [TOTAL_SUBBANKS][SETS];
+
+      // Two hits a set, each adding a line
+      for (int u = 0; u < 2; u++) begin
+        for (int s = 0; s < TOTAL_SUBBANKS; s++)
+          for (int p = 0; p < SETS; p++) begin
+            bit [41:0] line;
+            pick[s][p][u] = $urandom_range(3, 0);
+            if (u == 1 && pick[s][p][1] == pick[s][p][0])
+              pick[s][p][1] = (pick[s][p][0] + 1 + $urandom_range(2, 0)) % 4;
+            line = member[s][p][pick[s][p][u]];
+            uses[line] = uses.exists(line) ? uses[line] + 1 : 1;
+            issue(n % 6, OP_READ, {line[41:4], 4'(uses[line] % 16)});
+          end
+        wait_idle();
+      end
+
+      // One miss a set
+      model.region_log.delete();
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        for (int p = 0; p < SETS; p++) begin
+          miss[s][p] = line_of(s, set_of[p], 200 + fresh, 0);
+          fresh++;
+          issue(6, OP_READ, miss[s][p]);
+        end
+      wait_idle();
+
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        for (int p = 0; p < SETS; p++) begin
+          int victim;
+          victim = -1;
+          for (int k = 0; k < 4; k++)
+            foreach (model.region_log[i])
+              if (model.region_log[i] == member[s][p][k][41:4])
+                victim = k;
+          if (victim < 0) begin
+            fail($sformatf("miss %h in a full set sent no region INVALIDATE to any member", miss[s][p]));
+            continue;
+          end
+          if (victim == pick[s][p][0] || victim == pick[s][p][1])
+            fail($sformatf("miss %h evicted %h, one of the two regions used last",
+                           miss[s][p], member[s][p][victim]));
+          member[s][p][victim] = miss[s][p];
+        end
+    end
+  endtask
+
   task automatic test_collisions();
     latency_test();
     apply_reset(16);
@@ -931,20 +1004,179 @@ module jdir_tb;
     case1_eviction_after_grant();
     case2_full_table_victim();
     case4_merge_neighbour();
+    plru_walk(10);
   endtask
 
   // ---------------------------------------------------------------- ECC
+  localparam bit [31:0] INJECT_LINE   = 32'h08;
+  localparam bit [31:0] INJECT_DOUBLE = 32'h10;
+
+  task automatic expect_errors(int count, string what);
+    if (model.errors_seen != count)
+      fail($sformatf("%s: %0d ERROR responses, expected %0d", what, model.errors_seen, count));
+    model.errors_seen = 0;
+  endtask
+
+  // Region and line rewritten with a READ that changes them, then read back
+  // exactly. Stored bit 0 is present[0] of a region and sharers[0] of a line.
+  task automatic ecc_single_every_way();
+    bit [41:0] region [TOTAL_SUBBANKS][4];
+    bit [41:0] r      [TOTAL_SUBBANKS];
+    bit [41:0] q      [TOTAL_SUBBANKS];
+    bit [31:0] data;
+
+    // Every way of one region set in each sub-bank
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int k = 0; k < 4; k++) begin
+        region[s][k] = line_of(s, 150 + s, 100 + k, 0);
+        issue(7, OP_READ, region[s][k]);
+      end
+    wait_idle();
+    cfg_write(0, CFG_ECC_CORRECTED, 32'h0);
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int k = 0; k < 4; k++) begin
+        cfg_write(0, CFG_INJECT, 32'(s));
+        issue(1 + k, OP_READ, region[s][k]);
+        wait_idle();
+        issue(6, OP_IOREAD, region[s][k]);
+        wait_idle();
+      end
+
+    // Both ways of one line set in each sub-bank, the second pair back to back
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      r[s] = line_of(s, 160 + s, 104, 0);
+      q[s] = line_of(s, 176 + s, 104, 0);
+      issue(2, OP_READ, r[s]);
+      issue(3, OP_READ, r[s]);
+      issue(2, OP_READ, q[s]);
+      issue(3, OP_READ, q[s]);
+    end
+    wait_idle();
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      issue(4, OP_WRITE, r[s] + 1);
+      issue(4, OP_WRITE, q[s] + 1);
+    end
+    wait_idle();
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      cfg_write(0, CFG_INJECT, INJECT_LINE | 32'(s));
+      issue(5, OP_READ, q[s] + 5);
+      wait_idle();
+      issue(6, OP_IOREAD, q[s] + 5);
+      wait_idle();
+      cfg_write(0, CFG_INJECT, INJECT_LINE | 32'(s));
+      issue(5, OP_READ, r[s] + 5);
+      wait_idle();
+      issue(6, OP_IOREAD, r[s] + 5);
+      issue(7, OP_IOREAD, q[s] + 5);
+      wait_idle();
+    end
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      issue(1, OP_READ, r[s] + 6);
+      issue(1, OP_READ, q[s] + 6);
+    end
+    wait_idle();
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      issue(6, OP_IOREAD, r[s] + 6);
+      issue(7, OP_IOREAD, q[s] + 6);
+    end
+    wait_idle();
+    expect_errors(0, "single errors");
+
+    // Each error is counted when read, and writes elsewhere keep the count
+    model.corrected_min = 48;
+    model.corrected_max = 1000;
+    cfg_read(0, CFG_ECC_CORRECTED, data);
+    cfg_write(0, CFG_SCRATCH, 32'h5);
+    cfg_write(0, CFG_ECC_UNCORRECTABLE, 32'h0);
+    cfg_write(0, CFG_PROTOCOL_ERRORS, 32'h0);
+    cfg_read(0, CFG_ECC_CORRECTED, data);
+  endtask
+
+  // Double error in the last way written of a full region set
+  task automatic ecc_double_region(int subbank, int set);
+    bit [41:0] way [4];
+    bit [41:0] other;
+    bit [41:0] probe [TOTAL_SUBBANKS];
+    bit [31:0] data;
+
+    for (int i = 0; i < 4; i++)
+      way[i] = line_of(subbank, set, 81 + i, 0);
+    other = line_of(subbank, set, 85, 0);
+    for (int i = 1; i < 4; i++) begin
+      issue(2, OP_WRITE, way[i]);
+      wait_idle();
+    end
+    cfg_write(0, CFG_INJECT, INJECT_DOUBLE | 32'(subbank));
+
+    // The armed injection waits for its own sub-bank and store
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      probe[s] = line_of(s, 210 + s, 86 + subbank, 0);
+      if (s != subbank)
+        issue(3, OP_READ, probe[s]);
+    end
+    wait_idle();
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      if (s != subbank)
+        issue(4, OP_IOREAD, probe[s]);
+    wait_idle();
+    expect_errors(0, "injection armed for another sub-bank");
+
+    issue(1, OP_WRITE, way[0]);
+    wait_idle();
+    model.directory.lose_region(way[0]);
+    model.uncorrectable_min = 0;
+    model.uncorrectable_max = 1000;
+
+    // Hits on the other ways rewrite both rows of the set, the errored way
+    // included, and are served as usual
+    for (int i = 1; i < 4; i++) begin
+      issue(6, OP_READ, way[i]);
+      wait_idle();
+    end
+    expect_errors(0, "hits beside a double error");
+    model.uncorrectable_min = 1;
+    cfg_read(0, CFG_ECC_UNCORRECTABLE, data);
+    cfg_write(0, CFG_SCRATCH, 32'h6);
+    cfg_write(0, CFG_ECC_CORRECTED, 32'h0);
+    cfg_write(0, CFG_PROTOCOL_ERRORS, 32'h0);
+    cfg_read(0, CFG_ECC_UNCORRECTABLE, data);
+    cfg_write(0, CFG_ECC_UNCORRECTABLE, 32'h0);
+
+    // Misses in the set get ERROR, and the set is left as it was
+    issue(4, OP_IOREAD, way[0]);
+    wait_idle();
+    issue(3, OP_READ, way[0]);
+    wait_idle();
+    issue(5, OP_WRITE, other);
+    wait_idle();
+    issue(5, OP_READ, other);
+    wait_idle();
+    issue(7, OP_EVICT, other);
+    wait_idle();
+    expect_errors(5, "misses in a set with a double error");
+    model.uncorrectable_min = 1;
+    model.uncorrectable_max = 1000;
+    cfg_read(0, CFG_ECC_UNCORRECTABLE, data);
+    for (int i = 1; i < 4; i++) begin
+      issue(7, OP_IOREAD, way[i]);
+      issue(2, OP_READ, way[i]);
+    end
+    wait_idle();
+    issue(1, OP_WRITE, way[2]);
+    wait_idle();
+    expect_errors(0, "hits after the misses");
+  endtask
+
   task automatic test_ecc();
     bit [31:0] data;
     bit [41:0] a;
-    bit [41:0] way [4];
     bit [41:0] r;
-    int        subbank;
+    bit [41:0] q;
+    bit [41:0] probe;
 
     // Single error in the region store, corrected and written back
-    a       = line_of(2, 33, 80, 0);
-    subbank = 2;
-    cfg_write(0, CFG_INJECT, 32'(subbank));
+    a = line_of(2, 33, 80, 0);
+    cfg_write(0, CFG_INJECT, 32'(2));
     cfg_read(0, CFG_INJECT, data);
     issue(1, OP_WRITE, a);
     wait_idle();
@@ -958,52 +1190,54 @@ module jdir_tb;
     cfg_write(0, CFG_ECC_CORRECTED, 32'h1);
     cfg_read(0, CFG_ECC_CORRECTED, data);
 
-    // Double error in one way, then the other way of its row is written
-    for (int i = 0; i < 4; i++)
-      way[i] = line_of(5, 44, 81 + i, 0);
-    cfg_write(0, CFG_INJECT, 32'(5) | 32'h10);
-    issue(1, OP_WRITE, way[0]);
-    wait_idle();
-    model.poison(way[0][41:4]);
-    model.allow_error = 1;
-    model.uncorrectable_min = 1;
-    model.uncorrectable_max = 1000;
-    for (int i = 1; i < 4; i++) begin
-      issue(2, OP_WRITE, way[i]);
+    ecc_single_every_way();
+    apply_reset(16);
+
+    ecc_double_region(5, 44);
+    ecc_double_region(4, 45);
+
+    // Double error in a line entry, beside a split region of the same line sets
+    r = line_of(0, 55, 82, 0);
+    q = line_of(0, 71, 84, 0);
+    for (int k = 0; k < 2; k++) begin
+      bit [41:0] base;
+      base = k ? q : r;
+      issue(2, OP_READ, base);
+      issue(3, OP_READ, base);
+      wait_idle();
+      issue(4, OP_WRITE, base + 1);
       wait_idle();
     end
-    cfg_read(0, CFG_ECC_UNCORRECTABLE, data);
-    cfg_write(0, CFG_ECC_UNCORRECTABLE, 32'h0);
-    model.uncorrectable_min = 1;
-    model.uncorrectable_max = 1000;
-    issue(4, OP_IOREAD, way[0]);
+    issue(5, OP_READ, q + 5);
     wait_idle();
-    cfg_read(0, CFG_ECC_UNCORRECTABLE, data);
-    model.allow_error = 0;
-    for (int i = 1; i < 4; i++) begin
-      issue(6, OP_READ, way[i]);
-      issue(7, OP_IOREAD, way[i]);
-    end
+    cfg_write(0, CFG_INJECT, INJECT_DOUBLE | INJECT_LINE);
+    probe = line_of(0, 218, 87, 0);
+    issue(3, OP_READ, probe);
     wait_idle();
-
-    // Double error in a line entry answers ERROR
-    r = line_of(0, 55, 82, 0);
-    issue(2, OP_READ, r);
-    issue(3, OP_READ, r);
+    issue(4, OP_IOREAD, probe);
     wait_idle();
-    issue(4, OP_WRITE, r + 1);
-    wait_idle();
-    cfg_write(0, CFG_INJECT, 32'(0) | 32'h18);
+    expect_errors(0, "line injection armed, region written");
     issue(5, OP_READ, r + 5);
     wait_idle();
-    model.poison(r[41:4]);
-    model.allow_error = 1;
-    model.errors_seen = 0;
+    model.directory.lose_line(r + 5);
     issue(6, OP_READ, r + 5);
     wait_idle();
-    if (model.errors_seen != 1)
-      fail($sformatf("%0d ERROR responses for a line entry with a double error, expected 1", model.errors_seen));
-    model.allow_error = 0;
+    expect_errors(1, "line entry with a double error");
+
+    // A hit on the other way of the line set is served, and a miss is not
+    issue(7, OP_WRITE, q + 5);
+    wait_idle();
+    issue(6, OP_IOREAD, r + 5);
+    issue(7, OP_IOREAD, r + 1);
+    issue(1, OP_IOREAD, r);
+    wait_idle();
+    issue(7, OP_EVICT, q + 5);
+    wait_idle();
+    issue(3, OP_READ, q + 5);
+    wait_idle();
+    issue(2, OP_WRITE, q);
+    wait_idle();
+    expect_errors(2, "line misses beside a double error");
 
     // Single error in a line entry is corrected
     r = line_of(7, 66, 83, 0);
@@ -1013,7 +1247,7 @@ module jdir_tb;
     issue(4, OP_WRITE, r + 1);
     wait_idle();
     cfg_write(0, CFG_ECC_CORRECTED, 32'h0);
-    cfg_write(0, CFG_INJECT, 32'(7) | 32'h08);
+    cfg_write(0, CFG_INJECT, INJECT_LINE | 32'(7));
     issue(5, OP_READ, r + 5);
     wait_idle();
     issue(6, OP_READ, r + 5);
@@ -1023,12 +1257,51 @@ module jdir_tb;
     model.corrected_min = 1;
     model.corrected_max = 3;
     cfg_read(0, CFG_ECC_CORRECTED, data);
+    expect_errors(0, "single error in a line entry");
 
     // Status flags in the test register
     tap_expect(8'h00, 8'b0011_1000, 8'b1111_1111, "after ECC errors");
   endtask
 
   // ---------------------------------------------------------------- credits
+  // Chiplet 7 holds six exclusive regions and a full set in every sub-bank,
+  // then stops taking flits, so every invalidation request waits at the top.
+  // Region-scope INVALIDATEs with and without a grant pile up in each
+  // sub-bank until chiplet 7 drains again.
+  task automatic invalidation_backpressure();
+    bit [41:0] owned  [TOTAL_SUBBANKS][6];
+    bit [41:0] shared [TOTAL_SUBBANKS][5];
+
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      for (int k = 0; k < 6; k++) begin
+        owned[s][k] = line_of(s, 16 + 8 * k + s, 95, 0);
+        issue(7, OP_WRITE, owned[s][k]);
+      end
+      for (int k = 0; k < 5; k++) begin
+        shared[s][k] = line_of(s, 64 + s, 96 + k, 0);
+        if (k < 4)
+          issue(7, OP_READ, shared[s][k]);
+      end
+    end
+    wait_idle();
+
+    chip[7].hold_egress = 1;
+    for (int i = 0; i < chip[7].egress_size; i++)
+      issue(7, OP_IOREAD, owned[i % TOTAL_SUBBANKS][0] + 1);
+    tick(60);
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      for (int k = 0; k < 6; k++)
+        issue(k, OP_READ, owned[s][k]);
+      issue(6, OP_READ, shared[s][4]);
+    end
+    tick(300);
+    for (int k = 0; k < 6; k++)
+      if (model.chiplet_outstanding(k) == 0)
+        fail($sformatf("chiplet %0d was granted while the owner took no INVALIDATE", k));
+    chip[7].hold_egress = 0;
+    wait_idle();
+  endtask
+
   task automatic test_credits();
     bit [31:0] data;
 
@@ -1054,6 +1327,7 @@ module jdir_tb;
       fail($sformatf("chiplet 5 with 15 egress credits received %0d flits", chip[5].flits_received));
     chip[5].hold_egress = 0;
     wait_idle();
+    invalidation_backpressure();
 
     // Egress withheld under traffic, so ingress fills, then released
     exact_pool(6, 4);
@@ -1312,24 +1586,8 @@ module jdir_tb;
     void'($urandom(seed));
 
     // Start with every clock stopped low and force the functional mode,
-    // because the update stage powers up in any state
-    tap_select  = 1'b0;
-    tap_capture = 1'b0;
-    tap_shift   = 1'b0;
-    tap_update  = 1'b0;
-    tap_tdi     = 1'b0;
-    scan_in     = '0;
-    pt_in       = '0;
-    next_pt_in  = '0;
-    for (int i = 0; i < PORTS; i++) begin
-      rx_valid[i]       = 1'b0;
-      rx_flit[i]        = '0;
-      tx_credit[i]      = 1'b0;
-      next_rx_valid[i]  = 1'b0;
-      next_rx_flit[i]   = '0;
-      next_tx_credit[i] = 1'b0;
-    end
-    // rst_n falls after time 0 so that asynchronous resets see an edge
+    // because the update stage powers up in any state. rst_n falls after
+    // time 0 so that asynchronous resets see an edge.
     #0.5;
     rst_n = 1'b0;
     #0.5;
