@@ -982,3 +982,20 @@ yet settled by a run.
 - The mixed run's u does not count the engine's read cycles (section 10.4).
 - Every cell count and area in sections 1 and 9 is an estimate until the
   first synthesis and layout of each level.
+
+The following faults and misses are known from runs and stay open.
+
+- A miss in a full region set can take a way without a region
+  ``INVALIDATE`` to the victim's sharers, who then keep lines that the
+  directory no longer tracks. The collisions run's region-set walk finds it
+  (sets 139 and 167, from its third step on).
+- The static drop inside a partition is estimated at about 1.0% against its
+  0.6% share (section 9.5), before any sign-off drop run.
+- On the stitched layout netlists, 19 of the 64 ``scan_out`` bits stay
+  unknown after reset, because those chains end on storage flops that
+  ``rst_n`` does not clear. The RTL and the synthesized netlists are clean.
+- The partition's output budget leaves it +2.0 ps after placement and
+  +3.3 ps after routing.
+- The top does not route yet: global routing misses setup by 118 ps and
+  detailed routing leaves violations at the pass-through strip and the east
+  register file.

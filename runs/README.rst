@@ -26,6 +26,7 @@ P4      9bfee58     jdir_top   detailed place     0.0       0            +32.0  
 R1      9bfee58     jdir_bank  final (routed)     +3.3      0            +5.8 (FF)  0         0      73,466, 62.0%   skew 37.4 ps SS, 560 hold buffers (0.38%)
 B2      9bfee58     both       RTL testbench      --        --           --         --        --     --              10 of 11 runs pass (ecc expects the former rule)
 C2      9bfee58     both       early sign-off     --        --           --         --        --     --              sdc, constrained, exceptions, grid pass at both levels
+B3      da5d321     both       RTL testbench      --        --           --         --        --     --              10 of 11 pass: collisions finds victims without a region INVALIDATE
 T1      8e6264e+    jdir_top   clock tree         0.0       0            +5.2 (FF)  --        --     --              scratch, own tree script, routed partition views
 T3      8e6264e+    jdir_top   detailed route     -77.2     -13.9        -3.5 (FF)  11,298    968    --              scratch, not converged
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
