@@ -233,18 +233,18 @@ A twelfth run is left free for the counterexamples of the protocol models.
 3 Figures
 =========
 
-The figures that the runs print are given in the following table. The
-target of at least 950 lookups per 1,000 cycles in each sub-bank is judged
-on the workload run.
+The figures that the runs print are given in the following table, from the
+run ``build/h_tb2/bench``. The target of at least 950 lookups per 1,000
+cycles in each sub-bank is judged on the workload run.
 
 ==============================  ===========  ================  ===================
 Figure                          Value        Run               Note
 ==============================  ===========  ================  ===================
 ``lookups_per_kcycle``          8000         ``workload``      1000 a sub-bank
 ``subbanks``                    8            ``workload``      ``jdir_pkg::TOTAL_SUBBANKS``
-``lookups_per_kcycle``          1838         ``mixed``
-``rows_written_per_kcycle``     2063         ``mixed``         Model count
-``rows_per_lookup``             1.122        ``mixed``         u of section 3.6
+``lookups_per_kcycle``          1776         ``mixed``
+``rows_written_per_kcycle``     2049         ``mixed``         Model count
+``rows_per_lookup``             1.154        ``mixed``         u of section 3.6
 ==============================  ===========  ================  ===================
 
 4 Results
