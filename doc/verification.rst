@@ -234,7 +234,7 @@ A twelfth run is left free for the counterexamples of the protocol models.
 =========
 
 The figures that the runs print are given in the following table, from the
-run ``build/h_tb2/bench``. The target of at least 950 lookups per 1,000
+run B3 of the run table. The target of at least 950 lookups per 1,000
 cycles in each sub-bank is judged on the workload run.
 
 ==============================  ===========  ================  ===================
