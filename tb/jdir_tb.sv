@@ -470,11 +470,27 @@ module jdir_tb;
     return model.outstanding() == 0;
   endfunction
 
+  // A victim's INVALIDATE leaves after the grant of the miss that chose it
+  // (interface, Victims: the new region is granted at once), so the bench
+  // counts as idle only after QUIET_CYCLES cycles with nothing outstanding
+  // and no flit leaving the block.
+  localparam int QUIET_CYCLES = 48;
+
+  function automatic bit any_tx();
+    for (int i = 0; i < PORTS; i++)
+      if (tx_valid[i] === 1'b1)
+        return 1;
+    return 0;
+  endfunction
+
   task automatic wait_idle(int limit = 30000);
     int waited;
+    int quiet;
     waited = 0;
-    while (!all_idle()) begin
+    quiet  = 0;
+    while (quiet < QUIET_CYCLES) begin
       @(posedge clk);
+      quiet = (all_idle() && !any_tx()) ? quiet + 1 : 0;
       waited++;
       if (waited > limit) begin
         fail($sformatf("traffic did not drain in %0d cycles (%0d outstanding)", limit, model.outstanding()));
