@@ -985,10 +985,11 @@ yet settled by a run.
 
 The following faults and misses are known from runs and stay open.
 
-- A miss in a full region set can take a way without a region
-  ``INVALIDATE`` to the victim's sharers, who then keep lines that the
-  directory no longer tracks. The collisions run's region-set walk finds it
-  (sets 139 and 167, from its third step on).
+- Mutants fall short of their bar of 85% at both levels (top 25 of 30,
+  partition 24 of 30, run B4). The survivors lie in the pseudo-LRU state
+  and its bypass, the error-injection decode, the receive arbiter, the
+  shift stagger chain, the line-way choice, the ECC decode and the replay
+  of the in-flight table.
 - The static drop inside a partition is estimated at about 1.0% against its
   0.6% share (section 9.5), before any sign-off drop run.
 - On the stitched layout netlists, 19 of the 64 ``scan_out`` bits stay

@@ -27,6 +27,7 @@ R1      9bfee58     jdir_bank  final (routed)     +3.3      0            +5.8 (F
 B2      9bfee58     both       RTL testbench      --        --           --         --        --     --              10 of 11 runs pass (ecc expects the former rule)
 C2      9bfee58     both       early sign-off     --        --           --         --        --     --              sdc, constrained, exceptions, grid pass at both levels
 B3      da5d321     both       RTL testbench      --        --           --         --        --     --              10 of 11 pass: collisions finds victims without a region INVALIDATE
+B4      9cce29a     both       RTL testbench      --        --           --         --        --     --              11 of 11 pass, coverage passes, mutants 25 and 24 of 30, ``bench-walk.rst``
 T1      8e6264e+    jdir_top   clock tree         0.0       0            +5.2 (FF)  --        --     --              scratch, own tree script, routed partition views
 T3      8e6264e+    jdir_top   detailed route     -77.2     -13.9        -3.5 (FF)  11,298    968    --              scratch, not converged
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
