@@ -171,7 +171,7 @@ proc port_buffer {port_name} {
   return $buffer
 }
 
-proc stitch_input {name first_flop} {
+proc buffered_input {name} {
   set net [port_net $name]
   set loads [loads_of $net]
   if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
@@ -186,11 +186,53 @@ proc stitch_input {name first_flop} {
     set buffered [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_out"]
     $output connect $buffered
   }
-  [$first_flop findITerm SI] connect $buffered
+  return $buffered
+}
+
+proc stitch_input {name first_flop} {
+  [$first_flop findITerm SI] connect [buffered_input $name]
+}
+
+# ---------------------------------------------------------------- test mode
+# Some chains end on storage flops that rst_n does not clear, so their
+# scan_out would stay unknown after reset. Each tail therefore reaches its
+# port through an AND gate with test_mode, which is low in functional mode.
+# A level without a test_mode port takes the net on its partitions' pins.
+if {[$block findBTerm test_mode] ne "NULL"} {
+  set test_mode_net [buffered_input test_mode]
+} else {
+  set test_mode_net "NULL"
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set pin [$inst findITerm test_mode]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      set test_mode_net [$pin getNet]
+      break
+    }
+  }
+  if {$test_mode_net eq "NULL"} {
+    error "stitch: no test_mode port, and no partition pin named test_mode"
+  }
+}
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+
+proc gate_tail {name qn_net beside} {
+  global block gate_master test_mode_net
+  set label [string map {[ _ ] {}} $name]
+  set gate [odb::dbInst_create $block $gate_master ${label}_gate]
+  lassign [$beside getLocation] x y
+  $gate setLocation [expr {$x + [[$beside getMaster] getWidth]}] $y
+  $gate setPlacementStatus PLACED
+  [$gate findITerm A] connect $qn_net
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block ${label}_gated]
+  [$gate findITerm Y] connect $gated
+  return $gated
 }
 
 # The RTL ties each scan output low. The tie cell goes, and the last flop's
-# QN drives the port's output buffer, or a new one if it had none.
+# QN drives the port's output buffer through its gate, or a new buffer if
+# the port had none.
 proc stitch_output {name last_flop} {
   set net [port_net $name]
   set driver [driver_of $net]
@@ -221,12 +263,13 @@ proc stitch_output {name last_flop} {
   if {[llength [$net getBTerms]] > 0} {
     set buffer [port_buffer $name]
     [$buffer findITerm Y] connect $net
-    [$buffer findITerm A] connect $qn_net
+    [$buffer findITerm A] connect [gate_tail $name $qn_net $buffer]
     return
   }
+  set gated [gate_tail $name $qn_net [[lindex [$net getITerms] 0] getInst]]
   foreach iterm [$net getITerms] {
     $iterm disconnect
-    $iterm connect $qn_net
+    $iterm connect $gated
   }
   odb::dbNet_destroy $net
 }
