@@ -136,30 +136,30 @@ doc-picture: $(B)/placed.def $(FLOW_DIR)/common/picture.tcl
 	INPUT_DEF=$< OUTPUT_IMAGE=$(ROOT)/doc/images/$(LEVEL)_placed.png RESOLUTION=0.25 $(run_picture) \
 	  > $(B)/logs/doc_picture.log 2>&1 || { tail -20 $(B)/logs/doc_picture.log; exit 1; }
 
-# The abstract is taken from the placed database until the level is routed.
-# Its script belongs to the level that places this one as a macro.
+# The abstract is taken from the routed database, so the views carry the
+# level's own clock tree. Its script belongs to the level that places this
+# one as a macro.
 ABSTRACT_SCRIPT := $(firstword $(foreach d,$(wildcard $(FLOW_DIR)/*/settings.mk), \
                      $(if $(filter $(LEVEL),$(shell sed -n 's/^MACROS *:*= *//p' $(d))),$(dir $(d))abstract.tcl)))
+ABSTRACT_DB     := $(B)/13_final.odb
 
-$(B)/keys/abstract.key: $(B)/9_dpl.odb FORCE
+$(B)/keys/abstract.key: $(ABSTRACT_DB) FORCE
 	@test -f "$(ABSTRACT_SCRIPT)" || { echo "no abstract script places $(LEVEL)"; exit 1; }
 	$(check_sdc)
-	$(call write_key,$@,$(B)/9_dpl.odb $(ABSTRACT_SCRIPT) $(SDC_DEPS) $(COMMON_INPUTS))
+	$(call write_key,$@,$(ABSTRACT_DB) $(ABSTRACT_SCRIPT) $(SDC_DEPS) $(COMMON_INPUTS))
 
-# Each corner's view is written in a session of its own: with both corners
-# loaded, the fast view would take the slow clock-to-output.
+# Each corner's view is written in a session of its own: with several
+# corners loaded, the fast view would take the slow clock-to-output.
+abstract_corner = CORNER=$(1) INPUT_DB=$(ABSTRACT_DB) OUTPUT_LIB=$(2) $(3) \
+	  $(run_script) $(ABSTRACT_SCRIPT) > $(B)/logs/abstract_$(1).log 2>&1 \
+	  || { tail -20 $(B)/logs/abstract_$(1).log; exit 1; }
+
 $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_TT.lib $(B)/$(TOP)_FF.lib &: $(B)/keys/abstract.key
-	CORNER=SS INPUT_DB=$(B)/9_dpl.odb OUTPUT_LEF=$(B)/$(TOP).lef OUTPUT_LIB=$(B)/$(TOP).lib \
-	  $(run_script) $(ABSTRACT_SCRIPT) > $(B)/logs/abstract_ss.log 2>&1 \
-	  || { tail -20 $(B)/logs/abstract_ss.log; exit 1; }
-	CORNER=TT INPUT_DB=$(B)/9_dpl.odb OUTPUT_LIB=$(B)/$(TOP)_TT.lib \
-	  $(run_script) $(ABSTRACT_SCRIPT) > $(B)/logs/abstract_tt.log 2>&1 \
-	  || { tail -20 $(B)/logs/abstract_tt.log; exit 1; }
-	CORNER=FF INPUT_DB=$(B)/9_dpl.odb OUTPUT_LIB=$(B)/$(TOP)_FF.lib \
-	  $(run_script) $(ABSTRACT_SCRIPT) > $(B)/logs/abstract_ff.log 2>&1 \
-	  || { tail -20 $(B)/logs/abstract_ff.log; exit 1; }
+	$(call abstract_corner,SS,$(B)/$(TOP).lib,OUTPUT_LEF=$(B)/$(TOP).lef)
+	$(call abstract_corner,TT,$(B)/$(TOP)_TT.lib)
+	$(call abstract_corner,FF,$(B)/$(TOP)_FF.lib)
 
-abstract: $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_TT.lib $(B)/$(TOP)_FF.lib
+abstract: $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_TT.lib $(B)/$(TOP)_FF.lib $(B)/$(TOP).gds
 
 place: $(B)/9_dpl.odb $(B)/placed.def $(B)/placed.png
 
@@ -197,6 +197,10 @@ $(B)/final.gds: $(B)/final.def $(FLOW_DIR)/common/merge_gds.py
 	  $(run_gds) > $(B)/logs/13_gds.log 2>&1 || { tail -20 $(B)/logs/13_gds.log; exit 1; }
 
 final: $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.gds
+
+# The level above takes the GDS under the level's own name, beside its views.
+$(B)/$(TOP).gds: $(B)/final.gds
+	cp $< $@.tmp && mv $@.tmp $@
 
 # ---------------------------------------------------------------- own checks
 check-floorplan: $(B)/placed.def

@@ -29,28 +29,17 @@ read_db $env(INPUT_DB)
 # off (STA-9740), so the SDC is read with set_driving_cell turned off.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
+set clock_tree_built 1
 read_sdc $env(SDC_FILE)
 rename set_driving_cell {}
 rename set_driving_cell_kept set_driving_cell
 
-source $env(PLATFORM_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
+# The clock runs through the partition's own tree, so the clock-to-output
+# and the input checks carry its insertion delay.
+set_propagated_clock [all_clocks]
 
-# Before the clock tree is built, one net joins the clock pin to every
-# register. Its slew entered every clock-to-output arc of the placed
-# partition (440 ps late for about 140 ps), so such a checkpoint is given
-# the slew that a built tree keeps at its leaves.
-set leaf_slew 40
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $source]]]
-    if {[llength [$net getITerms]] > 100} {
-      set_clock_transition $leaf_slew $clock
-    }
-  }
-}
-
-estimate_parasitics -placement
+# ---------------------------------------------------------------- parasitics
+extract_parasitics -ext_model_file $env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 # ---------------------------------------------------------------- timing view
 write_timing_model -library_name $env(TOP)_$corner -cell_name $env(TOP) $env(OUTPUT_LIB)
