@@ -30,6 +30,9 @@ B3      da5d321     both       RTL testbench      --        --           --     
 B4      9cce29a     both       RTL testbench      --        --           --         --        --     --              11 of 11 pass, coverage passes, mutants 25 and 24 of 30, ``bench-walk.rst``
 T1      8e6264e+    jdir_top   clock tree         0.0       0            +5.2 (FF)  --        --     --              scratch, own tree script, routed partition views
 T3      8e6264e+    jdir_top   detailed route     -77.2     -13.9        -3.5 (FF)  11,298    968    --              scratch, not converged
+R2      a211e89     jdir_bank  final (routed)     +8.6      0            +7.0 (FF)  53        0      73,610, 61.9%   scan tails gated, views from routed, ``bank-signoff.rst``
+C3      a211e89     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        48     --              func IR 0.265%, drc on SRAM abstracts, ``bank-signoff.rst``
+C4      a211e89     jdir_bank  power, IR          --        --           --         --        --     --              shift-run IR 0.035%, ``bank-signoff.rst``
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of

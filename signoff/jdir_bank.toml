@@ -5,9 +5,11 @@
 include = "signoff/jdir_bank.limits.toml"
 design  = "designs/jdir_bank.json"
 
+# The router's database is read through its DEF
 [files]
 synth = "build/jdir_bank/1_synth.v"
-def   = "build/jdir_bank/placed.def"
+def   = "build/jdir_bank/final.def"
+gds   = "build/jdir_bank/final.gds"
 
 # ============================================================================
 # Modes
@@ -89,5 +91,12 @@ reason = "scan flops are swapped in and stitched by the layout flow, and compare
 # Power
 # ============================================================================
 
+# IR is judged at the full-rate lookup workload's power in func mode. The
+# SRAMs draw fixed powers for IR, not their Liberty's.
 [power]
+mode     = "func"
 workload = "test=workload"
+
+[power.macro_mw]
+fakeram_256x128 = 6.0
+fakeram_256x64  = 4.0
