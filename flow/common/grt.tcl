@@ -6,7 +6,15 @@ source $::env(FLOW_DIR)/common/corners.tcl
 read_constraints_after_tree
 
 # ---------------------------------------------------------------- route
-set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) 0.25
+# A level may give its own reserve as pairs of layers and shares
+# (ROUTE_RESERVE); the default keeps 25% of every routing layer.
+set reserve [list M2-$::env(MAX_ROUTING_LAYER) 0.25]
+if {[info exists ::env(ROUTE_RESERVE)]} {
+  set reserve $::env(ROUTE_RESERVE)
+}
+foreach {layers share} $reserve {
+  set_global_routing_layer_adjustment $layers $share
+}
 
 global_route -allow_congestion -verbose -congestion_iterations 100 \
   -congestion_report_file $::env(REPORTS_DIR)/$::env(STAGE_NUMBER)_congestion.rpt
@@ -20,10 +28,16 @@ if {[check_antennas] > 0} {
 # ---------------------------------------------------------------- repair
 estimate_parasitics -global_routing
 
+# Hold repair aims 5 ps over the uncertainty, or a level's HOLD_MARGIN
+set hold_margin 5
+if {[info exists ::env(HOLD_MARGIN)]} {
+  set hold_margin $::env(HOLD_MARGIN)
+}
+
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental
 

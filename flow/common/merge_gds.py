@@ -38,6 +38,18 @@ for path in os.environ["MACRO_LEFS"].split():
         if target is not None and target.is_empty():
             target.copy_tree(source)
 
+# A macro that is a level of this design takes that level's own GDS, which
+# holds its cells, wires and SRAM abstracts, in place of its LEF outline.
+merge_options = db.LoadLayoutOptions()
+merge_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in os.environ.get("MACRO_GDS", "").split():
+    name = os.path.splitext(os.path.basename(path))[0]
+    if layout.cell(name) is None:
+        sys.stderr.write("merge_gds: %s is not placed in this layout\n" % name)
+        sys.exit(1)
+    layout.read(path, merge_options)
+    print("merge_gds: %s taken from %s" % (name, path))
+
 # Every placed cell must now have a layout
 missing = []
 for cell in layout.each_cell():

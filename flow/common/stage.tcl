@@ -40,6 +40,12 @@ if {$stage ne "floorplan"} {
   set_layers
 }
 
+# ---------------------------------------------------------------- tool settings
+# Commands of the layout tool's own come from its make include.
+if {$stage ne "floorplan" && [info exists env(LAYOUT_SETTINGS)] && $env(LAYOUT_SETTINGS) ne ""} {
+  eval $env(LAYOUT_SETTINGS)
+}
+
 # ---------------------------------------------------------------- stage
 source $env(STAGE_SCRIPT)
 
