@@ -290,9 +290,59 @@ foreach pin $sram_clocks {
 
 # ---------------------------------------------------------------- constraints
 read_constraints_after_tree
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- group 0 delay
+# The partitions' registers sit BANK_CLOCK_LATENCY_SS behind their clk pins,
+# which the chains reach about as early as the group 0 tree reaches the
+# top's registers. Buffers between the group 0 multiplexer and its tree
+# delay the top's registers until their mean arrival at SS lies that far
+# behind the mean of the partition pins.
+set delay_buffer BUFx2_ASAP7_75t_L
+
+proc pin_mean_arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "cts: no clk arrival at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+proc group0_lag {scene bank_latency} {
+  set banks [get_pins u_bank*/clk]
+  set sum 0.0
+  foreach pin $banks {
+    set sum [expr {$sum + [pin_mean_arrival $pin $scene]}]
+  }
+  set bank_mean [expr {$sum / [llength $banks] + $bank_latency}]
+  return [expr {$bank_mean - [mean_clock_arrival clk $scene]}]
+}
+
+lassign [pin_center [driver_of $group0_net]] mux_x mux_y
+set delay_count 0
+set lag [group0_lag ss $::env(BANK_CLOCK_LATENCY_SS)]
+set step 0.0
+while {$lag > $step / 2 && $delay_count < 24} {
+  set loads [lmap iterm [$group0_net getITerms] {
+    if {[$iterm isInputSignal]} { sta_pin $iterm } else { continue }
+  }]
+  insert_buffer -buffer_cell $delay_buffer -load_pins $loads \
+    -location [list [expr {double($mux_x) / $dbu}] [expr {double($mux_y) / $dbu}]] \
+    -buffer_name clkbuf_group0_delay_$delay_count -net_name clknet_group0_delay_$delay_count
+  incr delay_count
+  estimate_parasitics -placement
+  set previous $lag
+  set lag [group0_lag ss $::env(BANK_CLOCK_LATENCY_SS)]
+  set step [expr {$previous - $lag}]
+}
+puts [format "cts: group 0 delayed by %d buffers, partition registers %.1f ps after group 0 at SS, %.1f ps at FF" \
+        $delay_count $lag [group0_lag ff $::env(BANK_CLOCK_LATENCY_FF)]]
+
+read_constraints_after_tree
 
 set_dont_touch [get_cells clkbuf_*_port*]
 set_dont_touch [get_cells clkbuf_u_bank*]
+set_dont_touch [get_cells clkbuf_group0_delay_*]
 
 # ---------------------------------------------------------------- repair
 estimate_parasitics -placement

@@ -54,11 +54,13 @@ foreach mterm [$bank_master getMTerms] {
 #           ports of both partitions on that side
 #   cells:  the top's own cells, grown by a quarter for scan, the clock tree
 #           and repair, filling at most 40% of the spine's rows
-# Only 60% of the M4 and M6 tracks count for the bus and the ports, because
+# Only 52% of the M4 and M6 tracks count for the bus and the ports, because
 # the logic around the center takes the rest. With 75% (a spine of 78 um)
 # global routing of the placed top overflowed on 11,600 gcell edges around
-# the center, with 60% on 39.
-set track_share 0.60
+# the center. With 60% (97 um) the placed top routed, but after the clock
+# tree and repair 8,239 tracks overflowed, all but 2% of them horizontal and
+# within 50 um of the center.
+set track_share 0.52
 
 set pt_bits  [llength [get_ports pt_in*]]
 set m4_pitch [layer_pitch M4]

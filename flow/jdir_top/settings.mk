@@ -29,3 +29,17 @@ TARGET_UTILIZATION := 0.85
 # egress logic away from the center and lengthens the partitions' response
 # paths: WNS after placement was -66 ps at 0.75 and -38 ps at 0.85.
 PLACE_DENSITY := 0.85
+
+# ---------------------------------------------------------------- repair
+# Repair left on its own buffered 22,690 nets over and into the partitions
+# against crosstalk, which no limit of the specification asks for. Those
+# 22,472 buffers crowded the spine's center (11,415 tracks of overflow
+# after global routing, against 8,239 without them).
+CROSSTALK_REPAIR := 0
+
+# ---------------------------------------------------------------- clock tree
+# Mean clock arrival at the partition's registers behind its clk pin, in ps,
+# on the routed partition (mean of early and late, as the port budgets take
+# it). The top's cts stage delays group 0 to match it at SS.
+BANK_CLOCK_LATENCY_SS := 209.4
+BANK_CLOCK_LATENCY_FF := 124.1
