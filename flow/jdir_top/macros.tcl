@@ -53,10 +53,10 @@ set macro_halo 1.08
 # ---------------------------------------------------------------- pass-through flops
 # The flops that the pass-through inputs load are kept in a strip at the
 # center of the spine. Each bit's wire runs straight between its two pins, so
-# wire length alone would leave the flop anywhere along it. The strip is
-# sized for scan flops at 70% density and kept narrow, because the egress
-# logic needs the center too (WNS after placement -42 ps, against -46 ps at
-# half density).
+# wire length alone would leave the flop anywhere along it. Every input also
+# takes two or three hold buffers beside its flop, so the strip is sized for
+# the flops at 35% density. At 70% (5.2 um) the strip's column was the one
+# that overflowed over the whole height of the spine after global routing.
 set pt_flops {}
 foreach bterm [$block getBTerms] {
   if {![string match pt_in* [$bterm getName]]} {
@@ -71,7 +71,7 @@ foreach bterm [$block getBTerms] {
 }
 set scan_flop_area [master_area [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]]
 set strip_height   [expr {$spine_height - 2 * $macro_halo}]
-set strip_width    [snap [expr {[llength $pt_flops] * $scan_flop_area / (0.7 * $strip_height)}] 0.054]
+set strip_width    [snap [expr {[llength $pt_flops] * $scan_flop_area / (0.35 * $strip_height)}] 0.054]
 
 # ---------------------------------------------------------------- clock control
 # The partitions' group multiplexers and the shift stagger chain sit in a
