@@ -37,6 +37,12 @@ PLACE_DENSITY := 0.85
 # after global routing, against 8,239 without them).
 CROSSTALK_REPAIR := 0
 
+# ---------------------------------------------------------------- routing
+# The spine's horizontal wires have M2, M4 and M6 only. With 25% of every
+# layer in reserve, global routing left 577 tracks of overflow in 528 gcells
+# around the center, one or two tracks each, on M4 and M6 alone.
+ROUTE_RESERVE := M2-M7 0.25 M4 0.20 M6 0.20
+
 # ---------------------------------------------------------------- clock tree
 # Mean clock arrival at the partition's registers behind its clk pin, in ps,
 # on the routed partition (mean of early and late, as the port budgets take
