@@ -154,6 +154,18 @@ set regfile_y      [snap [expr {$center_y - $regfile_height / 2}] 2.16]
 # Pins lie on the west edge at R0, so the west regfile is mirrored about y.
 set west_x [snap [expr {0.25 * $die_width - $regfile_width / 2}] 0.432]
 set east_x [snap [expr {0.75 * $die_width - $regfile_width / 2}] 0.432]
+
+# Both pin edges keep the same offset to the M5 tracks, which the west one
+# takes from the grid of 0.432 um. With an M5 track through the middle of
+# every east pin, the router dropped a via onto each pin and left 344
+# spacing faults and shorts along that edge; the west pins, which fall
+# between two M5 tracks, routed clean.
+set pin_box   [lindex [[lindex [[lindex [$regfile_master getMTerms] 0] getMPins] 0] getGeometry] 0]
+set pin_width [ord::dbu_to_microns [expr {[$pin_box xMax] - [$pin_box xMin]}]]
+set m5_pitch  [ord::dbu_to_microns [[[ord::get_db_tech] findLayer M5] getPitch]]
+set west_pins [expr {$west_x + $regfile_width - $pin_width}]
+set shift     [expr {fmod($west_pins - $east_x, $m5_pitch)}]
+set east_x    [expr {round(($east_x + ($shift < 0 ? $shift + $m5_pitch : $shift)) * 1000) / 1000.0}]
 place_macro -macro_name [[lindex $regfiles 0] getName] -location [list $west_x $regfile_y] -orientation MY -exact
 place_macro -macro_name [[lindex $regfiles 1] getName] -location [list $east_x $regfile_y] -orientation R0 -exact
 foreach regfile $regfiles {

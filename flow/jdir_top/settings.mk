@@ -43,6 +43,11 @@ CROSSTALK_REPAIR := 0
 # around the center, one or two tracks each, on M4 and M6 alone.
 ROUTE_RESERVE := M2-M7 0.25 M4 0.20 M6 0.20
 
+# Hold repair at global route aims 10 ps over the uncertainty. With 5 ps the
+# scan inputs into the lockup latches missed hold by up to 10.2 ps at FF on
+# the extracted wires.
+HOLD_MARGIN := 10
+
 # ---------------------------------------------------------------- clock tree
 # Mean clock arrival at the partition's registers behind its clk pin, in ps,
 # on the routed partition (mean of early and late, as the port budgets take
