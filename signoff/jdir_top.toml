@@ -9,9 +9,11 @@ design  = "design.json"
 [vars]
 bank_views = "build/jdir_bank"
 
+# The router's database is read through its DEF
 [files]
 synth = "build/jdir_top/1_synth.v"
-def   = "build/jdir_top/placed.def"
+def   = "build/jdir_top/final.def"
+gds   = "build/jdir_top/final.gds"
 
 # ============================================================================
 # Modes
