@@ -154,8 +154,9 @@ slack at SS.
   track in 360 of them and two to four in the rest, on M2, M4 and M6 within
   75 um of the center of the spine. The router put 1.6% of the die above what
   detailed routing can fill. Detailed routing of T9 and R3 was clean all
-  the same. Fewer than 528 was not reached: a lower placement density moved
-  the overflow rather than removing it (T6).
+  the same. The least was 362 tracks in T8, which differs from T9 only in
+  the east register file's place and the hold margin. A lower placement
+  density moved the overflow rather than removing it (T6).
 - The shift gap from group 3 to group 4 is 188.0 ps at FF without derates,
   against the specification's 200 ps, and the gaps from group 1 to 3 are
   only 2 to 6 ps above it. They are set by the stagger chain, whose step is
