@@ -33,6 +33,9 @@ T3      8e6264e+    jdir_top   detailed route     -77.2     -13.9        -3.5 (F
 R2      a211e89     jdir_bank  final (routed)     +8.6      0            +7.0 (FF)  53        0      73,610, 61.9%   scan tails gated, views from routed, ``bank-signoff.rst``
 C3      a211e89     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        48     --              func IR 0.265%, drc on SRAM abstracts, ``bank-signoff.rst``
 C4      a211e89     jdir_bank  power, IR          --        --           --         --        --     --              shift-run IR 0.035%, ``bank-signoff.rst``
+T4      7b328e6     jdir_top   global route       -250.2    -310.80      +1.0 (FF)  11,415    --     107,515         baseline of ``top-route.rst``
+T9      fa5b4bd     jdir_top   detailed route     0.0       0            -2.2 (FF)  528       0      84,158          east regfile pins between M5 tracks
+R3      7f85549     jdir_top   final (routed)     0.0       0            +3.3 (FF)  528       0      84,259, 74.5%   hold repair after routing, ``top-route.rst``
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -41,4 +44,8 @@ partition; they are recorded in the layout flow's description, section 9.7.
 Runs P1, P2 and B1, and P3, P4, R1, B2 and C2, are each one run of ``make ci`` in a clean clone of the
 commit given. Its figures equal those of the working build of the same
 commit, since the flow is repeatable at a fixed thread count (8). The overflow
-of T3 is counted at global routing, in tracks.
+of T3 is counted at global routing, in tracks. Trials T4 to T9 and run R3
+ran in one working build, in which the partition was placed and routed
+first. Their overflow is that of the first global route, and their slack
+is on propagated clocks at global routing for T4 and on extracted wires for
+T9 and R3.
