@@ -170,6 +170,13 @@ slack at SS.
   from its report. Flat timing of the top with the routed partitions, and
   sign-off, have not been run on R3.
 - The measurement session is a scratch script and is not part of the flow.
+- The antenna check of the ``final`` stage found nothing, but the kit has no
+  antenna rules (layout flow, section 9.4), so it cannot find any. The
+  ``final`` stage fills the rows with filler cells. The flow has no metal
+  fill, and its checks hold no density rule.
+- The layout tool's own command behind ``CROSSTALK_REPAIR = 0`` is kept in
+  ``tools/flow.mk``. The tool notes in ``tools/README.rst`` do not list it
+  yet.
 - Repair at global route adds 3,251 hold buffers, most on the ``pt_in``
   inputs. The port budgets count from the registers' mean arrival, about
   500 ps at SS after the group 0 delay, and the early and late derates on
