@@ -30,8 +30,16 @@ TARGET_UTILIZATION := 0.85
 # paths: WNS after placement was -66 ps at 0.75 and -38 ps at 0.85.
 PLACE_DENSITY := 0.85
 
+# ---------------------------------------------------------------- clock tree
+# Mean clock arrival at the partition's registers behind its clk pin, in ps,
+# read on the routed partition's extracted wires (mean of early and late, as
+# the port budgets take it). The cts stage delays group 0 to match it at SS.
+# Measure both again whenever the partition is routed anew.
+BANK_CLOCK_LATENCY_SS := 209.4
+BANK_CLOCK_LATENCY_FF := 124.1
+
 # ---------------------------------------------------------------- repair
-# Repair left on its own buffered 22,690 nets over and into the partitions
+# Repair on its own buffered 20,928 nets over and into the partitions
 # against crosstalk, which no limit of the specification asks for. Those
 # 22,472 buffers crowded the spine's center (11,415 tracks of overflow
 # after global routing, against 8,239 without them).
@@ -40,17 +48,10 @@ CROSSTALK_REPAIR := 0
 # ---------------------------------------------------------------- routing
 # The spine's horizontal wires have M2, M4 and M6 only. With 25% of every
 # layer in reserve, global routing left 577 tracks of overflow in 528 gcells
-# around the center, one or two tracks each, on M4 and M6 alone.
+# around the center, one or two tracks each, most of them on M4 and M6.
 ROUTE_RESERVE := M2-M7 0.25 M4 0.20 M6 0.20
 
 # Hold repair at global route aims 10 ps over the uncertainty. With 5 ps the
 # scan inputs into the lockup latches missed hold by up to 10.2 ps at FF on
 # the extracted wires.
 HOLD_MARGIN := 10
-
-# ---------------------------------------------------------------- clock tree
-# Mean clock arrival at the partition's registers behind its clk pin, in ps,
-# on the routed partition (mean of early and late, as the port budgets take
-# it). The top's cts stage delays group 0 to match it at SS.
-BANK_CLOCK_LATENCY_SS := 209.4
-BANK_CLOCK_LATENCY_FF := 124.1
