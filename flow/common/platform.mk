@@ -38,3 +38,11 @@ DONT_USE_CELLS := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *xp33_ASAP7_75t_* *x1p
 TAP_CELL     := TAPCELL_ASAP7_75t_R
 PORT_BUFFER  := BUFx4_ASAP7_75t_R
 PLACE_SITE   := asap7sc7p5t
+
+# ---------------------------------------------------------------- stage defaults
+# A level's settings override these. They are set here because a level that
+# builds another one as a macro exports its own values, which would reach
+# that build through the environment and stay out of its stage keys.
+ROUTE_RESERVE    = M2-$(MAX_ROUTING_LAYER) 0.25
+HOLD_MARGIN     := 5
+CROSSTALK_REPAIR := 1
