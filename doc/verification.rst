@@ -91,7 +91,9 @@ Order on a channel                      Responses to one region on one channel a
 Exact outcome                           Response opcode, ``INVALIDATE`` targets, scope and present field, and ``IO_DATA`` state and sharers equal those of the directory model (section 1.5).
 ``ERROR``                               A request that the directory model sees miss in a set holding a way with a double error gets ``ERROR`` and no ``INVALIDATE``, in every region. ``ERROR`` is refused everywhere else, except in such a set where a victim may have left the model behind.
 Region-set walk                         In the walk of the collisions run, a miss in a full set sends a region ``INVALIDATE`` for exactly one member, and never for one of the two members used last.
-Latency                                 In the latency test, a request sampled at edge t is answered at edge t + 9, or its first ``INVALIDATE`` leaves at t + 9 (section 3.6).
+Line-set eviction                       In the line-set test of the collisions run, a line miss in a full line set sends a line ``INVALIDATE`` for exactly one of the two entries, and never for the one used last.
+In-flight table                         In the in-flight test of the collisions run, a miss whose set has every way in flight is not answered and evicts nothing while they stay in flight. An ``IOREAD`` is answered while 14 entries of its sub-bank are in use and waits while 15 are (specification, section 5.5).
+Latency                                 In the latency tests, a request sampled at edge t is answered at edge t + 9, or its first ``INVALIDATE`` leaves at t + 9 (section 3.6).
 Credits                                 A partner never holds more than 8 request or 4 acknowledgment credits, never gets a flit without an egress credit, and never gives more than 15.
 Reset                                   From the fifth cycle of ``rst_n`` low until the first credit after the sweep, no flit and no credit leave the block. The first credit comes 256 to 320 cycles after ``rst_n`` rises.
 Configuration                           Register reads return the values of section 5.1. Counters must lie in the range that the test sets, and ``PROTOCOL_ERRORS`` equals the bad flits sent since the last clear.
@@ -180,44 +182,65 @@ exact checks and latency checks.
        ``tck`` stopped while in the shift mode, and ``tap_reset`` in traffic.
    * - ``+test=collisions``
      - Latency of isolated requests (miss, new sharer, I/O read, split,
-       write with invalidations, eviction). Design review cases DR-2 (sharers
-       1 to 7, a write and 31 more requests with delayed acknowledgments),
-       DR-3 (a write 0 to 5 cycles behind a split, and requests 0 to 5 cycles
-       behind the request that starts a merge), DR-4 (a miss in a full set
-       and writes to all four ways 0 to 3 cycles later), DR-6 (a grant held by
-       withheld egress credits while another chiplet writes the line), an
-       eviction that must not pass a pending write grant, a full in-flight
-       table whose oldest request needs a victim entry (both orders), and a
-       merge beside a neighbouring region that is read during the merge.
+       write with invalidations, eviction), and of I/O reads sent back to
+       back from each chiplet to all eight sub-banks in ascending, descending
+       and random order. Design review cases DR-2 (sharers 1 to 7, a write
+       and 31 more requests with delayed acknowledgments), DR-3 (a write 0 to
+       5 cycles behind a split, and requests 0 to 5 cycles behind the request
+       that starts a merge), DR-4 (a miss in a full set and writes to all
+       four ways 0 to 3 cycles later), DR-6 (a grant held by withheld egress
+       credits while another chiplet writes the line), an eviction that must
+       not pass a pending write grant, a full in-flight table whose oldest
+       request needs a victim entry (both orders), and a merge beside a
+       neighbouring region that is read during the merge.
+
+       Then, in every sub-bank at once, the line stores and the in-flight
+       table. Two or three split regions of one line-set group take line
+       misses to one line set 1 to 3 cycles apart, with both ways free or
+       one held by the third region, and every line is read back exactly.
+       Two entries of a full line set are used in turn and one of them again,
+       a fourth region of the group is written and read by one chiplet and
+       stays exclusive, and a line miss of a third split region must evict
+       the entry not used last. In the
+       in-flight test 13 reads wait for acknowledgments that chiplet 7
+       withholds, four of them in one full set. A miss in that set must wait,
+       an I/O read must still be served, and after one more waiting read a
+       second I/O read must wait for the entry kept for victims.
+
        Last, a walk of region sets 139 and 167 in all eight sub-banks at
-       once: two hits a set, then one miss a set, the two sets of a sub-bank
-       back to back, ten times. With the 3-bit tree of each set the victim is
-       never one of the two regions used last.
+       once, 24 steps. Chiplet s alone drives sub-bank s. A step touches two
+       members of each set, the second mostly twice, with the touches of
+       both sets mixed at gaps of 1 to 3 cycles, and then misses once in each
+       set. With the 3-bit tree of each set the victim is never one of the
+       two regions used last.
    * - ``+test=ecc``
      - Injection through ``INJECT``: a single error in the region store
        (corrected, counted, cleared). A single error in every way of a full
        region set and in both ways of a line set, in each sub-bank, each read
        back exactly, with at least 48 corrections counted and the count kept
-       across writes of other registers. Then, in sub-banks 5 and 4, a double
-       error in the last way of a full set: an armed injection leaves the
-       other sub-banks alone, hits on the other three ways rewrite both rows
-       and are served, and an I/O read and a read of the errored region and a
-       write, read and eviction of a new region in the set get exactly
-       ``ERROR`` and leave the set as it was. A double error in a line entry
-       beside a second split region of the same line sets (a miss in either
-       region's line set gets ``ERROR``, a hit on the other way is served),
-       a single error in a line entry, and the error flags in the test
-       register.
+       across writes of other registers. Then, in sub-banks 5, 4 and 0, a
+       double error in the last way of a full set. An armed injection leaves
+       the other sub-banks alone. Reads of the other three ways 1 to 3 cycles
+       behind the write that carries the error, and hits on them later,
+       rewrite both rows and are served. An I/O read and a read of the
+       errored region and a write, read and eviction of a new region in the
+       set get exactly ``ERROR`` and leave the set as it was. A double error
+       in a line entry beside a second split region of the same line sets (a
+       miss in either region's line set gets ``ERROR``, a hit on the other
+       way is served), a single error in a line entry, and the error flags in
+       the test register.
    * - ``+test=credits``
      - A partner with 4 egress credits and one with 15, each withholding, gets
-       exactly that many flits. Chiplet 7 owns six regions and shares a full
-       set in every sub-bank and stops taking flits, while six chiplets read
-       its regions and a seventh misses in each full set, so that invalidation
-       requests with and without a grant queue in every sub-bank for 300
-       cycles. All partners withhold egress for 300 cycles in
-       traffic. ``SCRATCH``, ``ID``, ``STATUS``, read-only and unused registers
-       in traffic. Four bad opcodes of both classes, counted and cleared, then
-       65,600 bad flits, after which ``PROTOCOL_ERRORS`` must read 0xFFFF.
+       exactly that many flits. Chiplet 7 owns twelve regions and shares a
+       full set in every sub-bank and stops taking flits, while six chiplets
+       read its regions and a seventh misses in each full set. Thirteen
+       invalidation requests with and without a grant then queue in every
+       sub-bank for 300 cycles, more than the invalidation buffer at the top
+       and the partition's output queue hold together. All partners withhold
+       egress for 300 cycles in traffic. ``SCRATCH``, ``ID``, ``STATUS``,
+       read-only and unused registers in traffic. Four bad opcodes of both
+       classes, counted and cleared, then 65,600 bad flits, after which
+       ``PROTOCOL_ERRORS`` must read 0xFFFF.
    * - ``+test=random +seed=1``
      - 5,000 random requests to 16 lines in 4 regions, with random egress
        buffers (4 to 15), consumption rates and acknowledgment delays. Every
@@ -234,7 +257,7 @@ A twelfth run is left free for the counterexamples of the protocol models.
 =========
 
 The figures that the runs print are given in the following table, from the
-run B3 of the run table. The target of at least 950 lookups per 1,000
+run B5 of the run table. The target of at least 950 lookups per 1,000
 cycles in each sub-bank is judged on the workload run.
 
 ==============================  ===========  ================  ===================
@@ -254,53 +277,48 @@ Figure                          Value        Run               Note
 ----------------------
 
 The results on the RTL in the sign-off simulator (Verilator 5.046) are given
-in the following table, from the run ``build/h_tb2/bench`` of the top's
-sign-off configuration. The partition's configuration
-(``build/h_tb2/bench_bank``) gave the same results. All eleven runs took
-11.9 s of simulation together.
+in the following table, from run B5 with the top's sign-off configuration.
+The partition's configuration in the same run gave the same cycles and
+results. All eleven runs took 11.7 s of simulation together at the top and
+11.1 s at the partition.
 
 =======================================  ========  ======  ======================================
 Run                                      Cycles    Time    Result
 =======================================  ========  ======  ======================================
-``+test=workload``                       3,134     0.7 s   pass, 20,448 exact checks
-``+test=mixed``                          4,072     0.7 s   pass
-``+test=shift``                          2,208     0.8 s   pass
-``+test=resets``                         16,210    1.4 s   pass
-``+test=tap``                            4,858     0.7 s   pass
-``+test=collisions``                     10,610    0.9 s   fail, region-set walk (section 4.3)
-``+test=ecc``                            3,351     0.4 s   pass, 309 exact checks
-``+test=credits``                        11,088    1.6 s   pass
-``+test=random +seed=1``                 12,698    1.6 s   pass, 5,000 exact checks
-``+test=random +seed=2 +pool=victim``    15,929    1.5 s   pass
-``+test=random +seed=4 +pool=victim``    16,741    1.8 s   pass
+``+test=workload``                       3,276     0.4 s   pass, 20,448 exact checks
+``+test=mixed``                          4,167     0.5 s   pass
+``+test=shift``                          2,366     0.4 s   pass
+``+test=resets``                         17,039    1.5 s   pass
+``+test=tap``                            5,148     0.5 s   pass
+``+test=collisions``                     24,201    1.9 s   pass, 1,255 exact and 200 latency checks
+``+test=ecc``                            11,684    1.1 s   pass, 351 exact checks
+``+test=credits``                        11,555    1.1 s   pass
+``+test=random +seed=1``                 12,793    1.4 s   pass, 5,000 exact checks
+``+test=random +seed=2 +pool=victim``    16,031    1.6 s   pass
+``+test=random +seed=4 +pool=victim``    16,836    1.4 s   pass
 =======================================  ========  ======  ======================================
 
 4.2 Random start states
 -----------------------
 
-The runs were repeated on the RTL in the sign-off simulator from all ones
-(``+verilator+rand+reset+1``) and from random values with seeds 1, 2 and 3
-(``+verilator+rand+reset+2``), on a build with ``--x-initial unique``. Every
-run except ``collisions`` passed from every start, and ``collisions`` failed
-as section 4.3 gives. Before ``tap_reset`` had its value from time 0, every
-run from all ones failed in the first cycles of ``rst_n``, because the pulse
-found ``tap_reset`` already high and left the block in a test mode. The
-gate-level runs of sign-off were not made, because no synthesized or layout
-netlist was built for these runs.
+With the testbench of run B5, the runs were repeated on the RTL in the
+sign-off simulator from all ones (``+verilator+rand+reset+1``) and from
+random values with seeds 1, 2 and 3 (``+verilator+rand+reset+2``), on a
+build with ``--x-initial unique``. All 44 runs passed. The ``collisions``
+run was repeated on the final testbench and the other runs on one that
+differed only in the ``collisions`` run. Before ``tap_reset`` had its value
+from time 0, every run from all ones failed in the first cycles of
+``rst_n``, because the pulse found ``tap_reset`` already high and left the
+block in a test mode. The gate-level runs of sign-off were not made,
+because no synthesized or layout netlist was built for these runs.
 
 4.3 Misses
 ----------
 
-The following miss of the RTL stays in the runs until it is fixed.
-
-================  ==============================================================================================
-Run               Miss
-================  ==============================================================================================
-``collisions``    In the region-set walk, from the third step on, a miss in a full set takes a way without any region ``INVALIDATE``. In sub-bank 5, set 167, region 0x7a0a7 was shared by chiplets 1 and 7 (``IO_DATA`` state 1), the miss of region 0x998a7 was granted, and the next ``IO_DATA`` of 0x7a0a7 gave state 0 with no ``INVALIDATE`` sent. Both chiplets still hold its lines. The walk fails in 37 of 160 set-steps.
-================  ==============================================================================================
-
-Because this run fails on the RTL, sign-off measures neither coverage nor
-mutants (section 4.5), and both stand in the pending list for each level.
+No run misses on the RTL in run B5. The region-set walk failed in run B3
+because the bench judged a step before the victim's ``INVALIDATE`` had left
+the block, and the bench has waited for a quiet block before judging since
+run B4 (record of run B4).
 
 4.4 Checks seen to fail
 -----------------------
@@ -326,63 +344,79 @@ The ``ERROR`` check was seen to fail on the RTL with the ``ecc`` test
 edited, once with the double error marked in the wrong region of set 44
 (``ERROR`` expected, a grant received) and once with the line entry's double
 error left unmarked (a grant expected, ``ERROR`` received). The region-set
-walk fails on the RTL as section 4.3 gives. The latency, watchdog,
-unknown-tag and order checks failed on earlier RTL.
+walk failed on a pipeline changed to drop a victim without its
+``INVALIDATE`` (record of run B4). The latency, watchdog, unknown-tag and
+order checks failed on earlier RTL.
+
+The checks and tests added for run B5 were seen to fail on the RTL with one
+mutant of the sign-off's mutant runs switched on, or with the bench edited,
+as the following table gives. Mutants are named by their numbers in run M5.
+A global sub-bank is named as in the interface, section 1.2.
+
+=====================================================  ==============================================================================
+Check or test                                          Failed with
+=====================================================  ==============================================================================
+Latency, I/O reads back to back                        Top mutant 22 (receive round robin of chiplet 5 always picks the lowest sub-bank), partition mutant 0 (invalidation token count of odd sub-banks)
+Region-set walk, mixed touches                         Top mutants 5 (pseudo-LRU bypass of sub-bank 2 taken for every set) and 23 (tree bit of set 167 in sub-bank 2 read inverted)
+Line-set eviction, exactly one entry                   The bench edited to leave out the line miss in sub-bank 3
+Line-set eviction, not the entry used last             Top mutant 106 of the control draw (line pseudo-LRU bit of sub-bank 0 written by every lookup), partition mutant 23 (a hit on an exclusive region of an odd sub-bank starts a split job)
+In-flight table, miss waits with every way in flight   Top mutant 93 of the control draw (a set with every way locked taken as free, sub-bank 4)
+In-flight table, I/O read with 14 entries in use       Partition mutants 28 (entry 0 of even sub-banks taken as live) and 103 of the control draw
+In-flight table, I/O read waits with 15 in use         The bench edited to leave out the fifteenth waiting read
+Two line misses to one line set (exact outcome)        Partition mutant 17 (a line way written in the cycle taken as free, even sub-banks)
+Injection armed for another sub-bank (``ERROR``)       Top mutant 13 (sub-bank compare of the injection in bank 1 stuck, so sub-bank 2 takes an injection for 0)
+Invalidation backpressure (watchdog)                   Partition mutant 0
+=====================================================  ==============================================================================
 
 4.5 Coverage and mutants
 ------------------------
 
-Sign-off measures both only when every run passes. The last runs in which
-every run passed were made with the double-error rule and the defined start
-of ``tap_reset`` in place, before the ECC sweep, the invalidation backpressure
-and the region-set walk were added. Their results are given in the following
-table.
+Sign-off measures both only when every run passes. Their results in run M5,
+on the testbench of run B5, are given in the following table.
 
-=============================  ===================  ===================  ==========================================
-Check                          Top                  Partition            Run
-=============================  ===================  ===================  ==========================================
-Line and branch coverage       pass (bar 90%)       pass (bar 90%)       ``build/h_tb2/mut_top``, ``build/h_tb2/mut_bank``
-Mutants, all modules           24 of 30 (bar 26)    18 of 30 (bar 26)    as above
-Mutants, control logic         pass (bar 14)        13 of 20 (bar 14)    as above
-=============================  ===================  ===================  ==========================================
+=============================  =========================  =========================
+Check                          Top                        Partition
+=============================  =========================  =========================
+Line coverage (bar 90%)        99.3% (1,382 of 1,392)     98.9% (937 of 947)
+Branch coverage (bar 90%)      99.0% (498 of 503)         98.5% (331 of 336)
+Mutants, all modules (bar 26)  29 of 30                   27 of 30
+Mutants, control (bar 14)      19 of 20                   19 of 20
+=============================  =========================  =========================
 
-Five points stayed unreached at both levels: a waiting entry whose blocker
-is freed as it is killed (``jdir_inflight_table``), two region rewrites and
-a line double-error branch (``jdir_lookup_pipe``), and a merge that finds no
-line entry (``jdir_split_merge``). The later run of the top in
-``build/h_tb2/mut_top`` stopped on the failing run and replaced that
-record, so the top's percentages are not kept.
+The same five points stay unreached at both levels: a waiting entry whose
+blocker is freed as it is killed (``jdir_inflight_table``), two region
+rewrites and a line double-error branch (``jdir_lookup_pipe``), and a merge
+that finds no line entry (``jdir_split_merge``).
 
-The new tests were run against the partition's survivors by rebuilding the
-sign-off's mutant bench with the new testbench. The survivors that now fail
-a run are given in the following table.
+The mutant draws are those of run B4, because the RTL has not changed. The
+tests of section 2 that were added for run B5 catch top mutants 5, 13, 22
+and 23 and partition mutants 0, 17, 23 and 28 of the draw for all modules,
+which survived run B4 or, for partition mutant 23, the first run of the new
+tests. The mutants that survive are given in the following table with the
+reason that no test catches them.
 
-=======  ======================================================================  ==============================
-Mutant   Change                                                                  Now failing run
-=======  ======================================================================  ==============================
-7        Pseudo-LRU bit of region set 139 stuck, odd sub-banks                   ``collisions`` (walk)
-13       Line ECC correction flips every bit, way 0, even sub-banks              ``ecc``
-18       Pseudo-LRU bypass taken for every set                                   ``collisions`` (walk)
-23       Exclusive state constant inverted in the engine start, odd sub-banks    ``ecc``
-24       Region ECC decode flips bit 52, way 3, even sub-banks                   ``ecc``, ``collisions``
-29       Region way 0 taken as free, even sub-banks                              ``ecc``, ``collisions``
-97       Invalidation queue skips entries, odd sub-banks                         ``credits``
-100      Invalidation queue loses the grant bit, even sub-banks                  ``credits``
-104      Pseudo-LRU bypass valid inverted                                        ``collisions`` (walk)
-109      Invalidation queue pops without a token, even sub-banks                 ``credits``
-=======  ======================================================================  ==============================
+=========  ======  ==================================================  ==================================================================================
+Level      Mutant  Change                                              Reason
+=========  ======  ==================================================  ==================================================================================
+Top        25      Last buffer of stagger step 3 inverted, so the      The RTL has no scan chains and ties the partitions' ``scan_out`` low, and the
+                   shift clocks of ``u_bank2`` and ``u_bank3`` are     interface defines no state after the shift mode until ``rst_n``. No port shows
+                   inverted                                            the polarity of a partition's shift clock.
+Partition  14      ``split_line`` stuck at 1 in the line hit, odd      A line entry exists only for a present line of a split region. An entry is
+                   sub-banks, so a line entry hits in any region       deleted with its present bit, a merge deletes the entries it finds and a split
+                                                                       victim deletes every entry of its region, so no request sequence reaches a
+                                                                       difference.
+Partition  16      The line way taken for a line that already has an   A line miss of a request that finds its own entry is a hit, or gets ``ERROR``
+                   entry is always way 0, even sub-banks               if the entry has a double error, before a way is chosen, and a split installs
+                                                                       only lines of a region that had no line entries.
+Partition  25      Correction of data bit 42 (tag bit 15) lost in      The injection of the interface, section 5.3, flips only stored bits 0 and 1, so
+                   region way 2, even sub-banks                        no run can put a single error on bit 42.
+=========  ======  ==================================================  ==================================================================================
 
-A ``collisions`` failure is counted only where its message differs from the
-miss of section 4.3. Mutants 0, 14, 16, 17, 25 and 28 of the draw for all
-modules and 96, 101 and 103 of the control draw still survive. Outside
-``collisions`` the new tests bring the partition to 22 of 30 and 16 of 20,
-which meets the control bar and not the bar for all modules. The top's
-survivors in the pseudo-LRU bypass (5), the injection decode of bank 1 (13),
-the region ECC decode of sub-bank 7 (17), the pseudo-LRU bit of set 167 in
-sub-bank 2 (23) and the uncorrectable counter clear (98) are aimed at by the
-new ``ecc`` and walk checks, and were not run again. The survivor in the
-shift stagger chain (25) changes only the shift clocks, which no functional
-run observes, and the one in the receive arbiter (22) was not addressed.
+Top mutant 99 and partition mutant 96 of the control draw survive and were
+not worked on, because the control draw meets its bar at both levels. The
+mutants check of run M5 fails at both levels only on its pending item,
+because the rows of ``jdir_top:mutants`` and ``jdir_bank:mutants`` still
+stand in the pending list although nothing fails under them.
 
 5 Limits of the bench
 =====================
@@ -391,7 +425,9 @@ The bench does not check ``scan_out``, because the RTL has no scan chains.
 A victim choice is not predicted, so regions in overflowing sets get the
 coherence checks but not the exact ones. The walk checks only the property of
 a 3-bit tree that the two regions used last are kept, and only in sets 139
-and 167. ECC counters are checked against a range, because the interface
+and 167. The line-set eviction is checked in one line set of each sub-bank,
+and the limits of the in-flight table only with reads that wait for
+acknowledgments. ECC counters are checked against a range, because the interface
 does not say whether a lookup that reads an errored row more than once
 counts it more than once. The random start states of section 4.2 were
 applied by hand and are not part of the runs.
@@ -417,7 +453,10 @@ way, and each should be stated there.
   is taken as state 0 with no sharers. An ``I/O read`` is taken to be ordered
   with other requests to its region.
 * The interface does not say whether a lookup updates the pseudo-LRU bits on
-  a hit. The walk takes a ``READ`` that adds a line as a use.
+  a hit. The walk takes a ``READ`` that adds a line as a use, and the
+  line-set test takes a ``READ`` that adds a sharer to a line entry as a use
+  of that entry. A lookup of a region that is not split is taken to leave
+  the pseudo-LRU bit of its line set as it was.
 * A response held at the top by a chiplet that withholds egress credits also
   holds back other chiplets' responses from the same sub-bank. The interface
   does not forbid this, and the ``credits`` run tests one chiplet at a time.

@@ -83,9 +83,9 @@ package jdir_chiplet_pkg;
     bit [95:0] out_flit;
     bit        out_credit;
 
-    function new(int index, jdir_channel_observer reference);
+    function new(int index, jdir_channel_observer observer);
       id       = index;
-      model    = reference;
+      model    = observer;
       next_tag = '0;
       reset();
     endfunction

@@ -358,6 +358,7 @@ package jdir_ref_model_pkg;
     jdir_invalidation window       [bit [37:0]][$];
     bit [15:0]        permission   [bit [41:0]];
     bit [37:0]        region_log   [$];
+    bit [41:0]        line_log     [$];
     longint           changed      [longint];
     int               set_count    [int];
     int               group_count  [int];
@@ -413,6 +414,7 @@ package jdir_ref_model_pkg;
       split_region.delete();
       in_flight.delete();
       region_log.delete();
+      line_log.delete();
       scratch           = '0;
       inject            = '0;
       bad_flits         = 0;
@@ -644,6 +646,8 @@ package jdir_ref_model_pkg;
       window[inval.line[41:4]].push_back(inval);
       if (inval.scope)
         region_log.push_back(inval.line[41:4]);
+      else
+        line_log.push_back(inval.line);
 
       // Drop the lines before the acknowledgment
       if (!inval.scope)

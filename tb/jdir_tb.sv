@@ -763,6 +763,25 @@ module jdir_tb;
     model.latency_check = 0;
   endtask
 
+  // Back-to-back I/O reads from one chiplet to all eight sub-banks, in
+  // ascending, descending and random order. Each meets no collision and no
+  // other flit at its egress port, so each is answered at t + 9.
+  task automatic latency_burst();
+    model.latency_check = 1;
+    for (int c = 0; c < PORTS; c++)
+      for (int order = 0; order < 3; order++) begin
+        int targets [TOTAL_SUBBANKS];
+        for (int s = 0; s < TOTAL_SUBBANKS; s++)
+          targets[s] = (order == 1) ? TOTAL_SUBBANKS - 1 - s : s;
+        if (order == 2)
+          targets.shuffle();
+        foreach (targets[i])
+          issue(c, OP_IOREAD, line_of(targets[i], 224 + c, 60 + order, i));
+        wait_idle();
+      end
+    model.latency_check = 0;
+  endtask
+
   task automatic dr2_full_table();
     bit [41:0] r;
     r = line_of(2, 30, 11, 0);
@@ -938,10 +957,198 @@ module jdir_tb;
     end
   endtask
 
-  // Region sets walked in every sub-bank at once. With the 3-bit tree of
-  // each set, the victim of a miss is never one of the two regions used
-  // last. Every region has a sharer, so its eviction shows as a region
-  // INVALIDATE. The two sets of a sub-bank are used back to back.
+  // Split regions of one line-set group in each sub-bank, then line misses
+  // of two of them to one line set, 1 to 3 cycles apart. With both ways
+  // free the second miss must take the other way, so both lines read back
+  // exactly. With way 0 held by a third region the first miss takes the
+  // free way and the second evicts the third region's line, which the
+  // held-line checks of IO_DATA see.
+  task automatic line_set_pair();
+    for (int variant = 0; variant < 6; variant++) begin
+      bit [41:0] base [TOTAL_SUBBANKS][3];
+      int        gap;
+      int        regions;
+      longint    start;
+      gap     = 1 + variant % 3;
+      regions = (variant < 3) ? 2 : 3;
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        for (int k = 0; k < regions; k++) begin
+          base[s][k] = line_of(s, 96 + 16 * k + s, 110 + variant, 0);
+          issue(2, OP_READ, base[s][k] + 2 * k);
+          issue(3, OP_READ, base[s][k] + 2 * k);
+        end
+      wait_idle();
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        for (int k = 0; k < regions; k++)
+          issue(4, OP_WRITE, base[s][k] + 2 * k + 1);
+      wait_idle();
+      if (regions == 3) begin
+        for (int s = 0; s < TOTAL_SUBBANKS; s++)
+          issue(1, OP_READ, base[s][2] + 8);
+        wait_idle();
+      end
+
+      start = cycle + 4;
+      for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+        chip[s].push(request_flit(OP_READ, 8'h00, base[s][0] + 8), start);
+        chip[s].push(request_flit(OP_READ, 8'h00, base[s][1] + 8), start + gap);
+      end
+      wait_idle();
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        for (int k = 0; k < regions; k++) begin
+          issue(6, OP_IOREAD, base[s][k] + 8);
+          issue(7, OP_IOREAD, base[s][k] + 2 * k + 1);
+        end
+      wait_idle();
+      apply_reset(16);
+    end
+  endtask
+
+  // Two line entries of three split regions fill one line set in every
+  // sub-bank, and one of them is read again. A fourth region of the group
+  // is written and read by one chiplet, so it stays exclusive and keeps no
+  // line entry. A line miss of the third split region then evicts the entry
+  // not used last, which shows as
+  // a line INVALIDATE.
+  task automatic line_lru();
+    for (int touched = 0; touched < 2; touched++) begin
+      bit [41:0] base [TOTAL_SUBBANKS][4];
+      for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+        for (int k = 0; k < 4; k++)
+          base[s][k] = line_of(s, 32 + 16 * k + s, 140 + touched, 0);
+        for (int k = 0; k < 3; k++) begin
+          issue(2, OP_READ, base[s][k] + 2 * k);
+          issue(3, OP_READ, base[s][k] + 2 * k);
+        end
+      end
+      wait_idle();
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        for (int k = 0; k < 3; k++)
+          issue(4, OP_WRITE, base[s][k] + 2 * k + 1);
+      wait_idle();
+
+      for (int k = 0; k < 2; k++) begin
+        for (int s = 0; s < TOTAL_SUBBANKS; s++)
+          issue(5, OP_READ, base[s][k] + 8);
+        wait_idle();
+      end
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        issue(6, OP_READ, base[s][touched] + 8);
+      wait_idle();
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        issue(7, OP_WRITE, base[s][3] + 8);
+      wait_idle();
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        issue(7, OP_READ, base[s][3] + 9);
+      wait_idle();
+
+      model.line_log.delete();
+      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+        issue(1, OP_READ, base[s][2] + 8);
+      wait_idle();
+      for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+        int evicted [$];
+        for (int k = 0; k < 2; k++)
+          foreach (model.line_log[i])
+            if (model.line_log[i] == base[s][k] + 8) begin
+              evicted.push_back(k);
+              break;
+            end
+        if (evicted.size() != 1)
+          fail($sformatf("line miss %h in a full line set evicted %0d entries", base[s][2] + 8, evicted.size()));
+        else if (evicted[0] == touched)
+          fail($sformatf("line miss %h evicted %h, the line used last", base[s][2] + 8, base[s][touched] + 8));
+      end
+      apply_reset(16);
+    end
+  endtask
+
+  function automatic bit waiting(int c, bit [41:0] line);
+    for (int t = 0; t < 256; t++)
+      if (model.pending_tag(c, 8'(t)) && model.pending_line(c, 8'(t)) == line)
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic wait_invalidations(int c, int count);
+    int waited;
+    waited = 0;
+    while (chip[c].acks.size() < count) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("chiplet %0d received %0d INVALIDATEs, expected %0d", c, chip[c].acks.size(), count));
+        return;
+      end
+    end
+  endtask
+
+  // In every sub-bank 13 READs wait for acknowledgments that their owner
+  // withholds, four of them in one full region set. A miss in that set finds
+  // every way locked and waits. Of the 16 entries one is kept for victims,
+  // so an I/O read still finds the fifteenth, and once one more READ waits
+  // a second I/O read must wait too.
+  task automatic inflight_limits();
+    localparam int HELD = 13;
+    bit [41:0] owned [TOTAL_SUBBANKS][HELD + 1];
+    bit [41:0] miss  [TOTAL_SUBBANKS];
+    bit [41:0] probe [TOTAL_SUBBANKS][2];
+
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      for (int k = 0; k <= HELD; k++) begin
+        owned[s][k] = (k < 4) ? line_of(s, 240 + s, 120 + k, 0) : line_of(s, 160 + 8 * (k - 4) + s, 120, 0);
+        issue(7, OP_WRITE, owned[s][k]);
+      end
+      miss[s]     = line_of(s, 240 + s, 130, 0);
+      probe[s][0] = line_of(s, 248, 131, 0);
+      probe[s][1] = line_of(s, 249, 131, 0);
+    end
+    wait_idle();
+
+    chip[7].hold_acks = 1;
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int k = 0; k < HELD; k++)
+        issue(k % 6, OP_READ, owned[s][k]);
+    wait_invalidations(7, TOTAL_SUBBANKS * HELD);
+
+    model.region_log.delete();
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      issue(6, OP_READ, miss[s]);
+    tick(40);
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      issue(6, OP_IOREAD, probe[s][0]);
+    tick(100);
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      if (!waiting(6, miss[s]))
+        fail($sformatf("miss %h was answered while every way of its set was in flight", miss[s]));
+      if (waiting(6, probe[s][0]))
+        fail($sformatf("sub-bank %0d: I/O read %h found no entry with 14 in use", s, probe[s][0]));
+    end
+    if (model.region_log.size() != 0)
+      fail($sformatf("%0d region INVALIDATEs while every way of the missed sets was in flight", model.region_log.size()));
+
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      issue(0, OP_READ, owned[s][HELD]);
+    wait_invalidations(7, TOTAL_SUBBANKS * (HELD + 1));
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      issue(6, OP_IOREAD, probe[s][1]);
+    tick(100);
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      if (!waiting(6, probe[s][1]))
+        fail($sformatf("sub-bank %0d: I/O read %h took the entry kept for victims", s, probe[s][1]));
+
+    chip[7].hold_acks = 0;
+    wait_idle();
+    apply_reset(16);
+  endtask
+
+  // Region sets walked in every sub-bank at once. Chiplet s alone drives
+  // sub-bank s, so the lookups of a sub-bank follow its issue order, at gaps
+  // of 1 to 3 cycles with the two sets interleaved. A step touches two
+  // members of each set, the second one mostly twice, and then misses once
+  // in each set. With the 3-bit tree of each set the victim is never one of
+  // the two regions used last. Every region has a sharer, so its eviction
+  // shows as a region INVALIDATE.
   task automatic plru_walk(int steps);
     localparam int SETS = 2;
     int        set_of [SETS] = '{139, 167};
@@ -960,47 +1167,86 @@ module jdir_tb;
     wait_idle();
 
     for (int n = 0; n < steps; n++) begin
-      int        pick [TOTAL_SUBBANKS][SETS][2];
-      bit [41:0] miss [TOTAL_SUBBANKS][SETS];
+      int        recent [TOTAL_SUBBANKS][SETS][2];
+      bit [41:0] miss   [TOTAL_SUBBANKS][SETS];
+      longint    start;
 
-      // Two hits a set, each adding a line
-      for (int u = 0; u < 2; u++) begin
-        for (int s = 0; s < TOTAL_SUBBANKS; s++)
-          for (int p = 0; p < SETS; p++) begin
-            bit [41:0] line;
-            pick[s][p][u] = $urandom_range(3, 0);
-            if (u == 1 && pick[s][p][1] == pick[s][p][0])
-              pick[s][p][1] = (pick[s][p][0] + 1 + $urandom_range(2, 0)) % 4;
-            line = member[s][p][pick[s][p][u]];
-            uses[line] = uses.exists(line) ? uses[line] + 1 : 1;
-            issue(n % 6, OP_READ, {line[41:4], 4'(uses[line] % 16)});
-          end
-        wait_idle();
-      end
-
-      // One miss a set
       model.region_log.delete();
-      for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      start = cycle + 4;
+      for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+        int     touches [SETS][$];
+        int     order   [$];
+        longint sent    [int];
+        longint at;
+        int     first_set;
+
+        // Touches of each set, the last two distinct regions remembered
         for (int p = 0; p < SETS; p++) begin
+          int a;
+          int b;
+          a = $urandom_range(3, 0);
+          b = (a + 1 + $urandom_range(2, 0)) % 4;
+          touches[p] = '{a, b};
+          if ($urandom_range(7, 0) != 0)
+            touches[p].push_back(b);
+          recent[s][p] = '{b, a};
+          foreach (touches[p][i])
+            order.push_back(p);
+        end
+        order.shuffle();
+
+        // A repeated region waits for its earlier request to complete, so
+        // it is sent late enough to be looked up in its place
+        at = start;
+        foreach (order[i]) begin
+          int        p;
+          int        k;
+          bit [41:0] line;
+          p  = order[i];
+          k  = touches[p].pop_front();
+          at = at + $urandom_range(3, 1);
+          if (sent.exists(4 * p + k) && at < sent[4 * p + k] + 16)
+            at = sent[4 * p + k] + 16;
+          sent[4 * p + k] = at;
+          line = member[s][p][k];
+          uses[line] = uses.exists(line) ? uses[line] + 1 : 1;
+          chip[s].push(request_flit(OP_READ, 8'h00, {line[41:4], 4'(uses[line] % 16)}), at);
+        end
+
+        first_set = $urandom_range(1, 0);
+        for (int q = 0; q < SETS; q++) begin
+          int p;
+          p  = q ^ first_set;
+          at = at + $urandom_range(3, 1);
           miss[s][p] = line_of(s, set_of[p], 200 + fresh, 0);
           fresh++;
-          issue(6, OP_READ, miss[s][p]);
+          chip[s].push(request_flit(OP_READ, 8'h00, miss[s][p]), at);
         end
+      end
       wait_idle();
 
       for (int s = 0; s < TOTAL_SUBBANKS; s++)
         for (int p = 0; p < SETS; p++) begin
           int victim;
-          victim = -1;
-          for (int k = 0; k < 4; k++)
+          int evicted;
+          victim  = -1;
+          evicted = 0;
+          for (int k = 0; k < 4; k++) begin
+            bit found;
+            found = 0;
             foreach (model.region_log[i])
               if (model.region_log[i] == member[s][p][k][41:4])
-                victim = k;
-          if (victim < 0) begin
-            fail($sformatf("miss %h in a full set sent no region INVALIDATE to any member", miss[s][p]));
+                found = 1;
+            if (found) begin
+              victim = k;
+              evicted++;
+            end
+          end
+          if (evicted != 1) begin
+            fail($sformatf("miss %h in a full set sent region INVALIDATEs to %0d members", miss[s][p], evicted));
             continue;
           end
-          if (victim == pick[s][p][0] || victim == pick[s][p][1])
+          if (victim == recent[s][p][0] || victim == recent[s][p][1])
             fail($sformatf("miss %h evicted %h, one of the two regions used last",
                            miss[s][p], member[s][p][victim]));
           member[s][p][victim] = miss[s][p];
@@ -1010,6 +1256,7 @@ module jdir_tb;
 
   task automatic test_collisions();
     latency_test();
+    latency_burst();
     apply_reset(16);
     dr2_full_table();
     apply_reset(16);
@@ -1020,7 +1267,10 @@ module jdir_tb;
     case1_eviction_after_grant();
     case2_full_table_victim();
     case4_merge_neighbour();
-    plru_walk(10);
+    line_set_pair();
+    line_lru();
+    inflight_limits();
+    plru_walk(24);
   endtask
 
   // ---------------------------------------------------------------- ECC
@@ -1114,6 +1364,7 @@ module jdir_tb;
     bit [41:0] other;
     bit [41:0] probe [TOTAL_SUBBANKS];
     bit [31:0] data;
+    longint    start;
 
     for (int i = 0; i < 4; i++)
       way[i] = line_of(subbank, set, 81 + i, 0);
@@ -1137,7 +1388,13 @@ module jdir_tb;
     wait_idle();
     expect_errors(0, "injection armed for another sub-bank");
 
-    issue(1, OP_WRITE, way[0]);
+    // Reads of the other ways right behind the errored write take the
+    // written row through the bypass and rewrite their own rows, one of
+    // which holds the error. They are served, and the error stays.
+    start = cycle + 4;
+    chip[1].push(request_flit(OP_WRITE, 8'h00, way[0]), start);
+    for (int i = 0; i < 3; i++)
+      chip[4].push(request_flit(OP_READ, 8'h00, way[1 + (i + subbank) % 3]), start + 1 + i);
     wait_idle();
     model.directory.lose_region(way[0]);
     model.uncorrectable_min = 0;
@@ -1211,6 +1468,7 @@ module jdir_tb;
 
     ecc_double_region(5, 44);
     ecc_double_region(4, 45);
+    ecc_double_region(0, 46);
 
     // Double error in a line entry, beside a split region of the same line sets
     r = line_of(0, 55, 82, 0);
@@ -1280,17 +1538,19 @@ module jdir_tb;
   endtask
 
   // ---------------------------------------------------------------- credits
-  // Chiplet 7 holds six exclusive regions and a full set in every sub-bank,
-  // then stops taking flits, so every invalidation request waits at the top.
-  // Region-scope INVALIDATEs with and without a grant pile up in each
-  // sub-bank until chiplet 7 drains again.
+  // Chiplet 7 holds twelve exclusive regions and a full set in every
+  // sub-bank, then stops taking flits, so every invalidation request waits
+  // at the top. Thirteen region-scope invalidation requests with and without
+  // a grant a sub-bank, more than the buffers up to the top hold, pile up
+  // until chiplet 7 drains again.
   task automatic invalidation_backpressure();
-    bit [41:0] owned  [TOTAL_SUBBANKS][6];
+    localparam int OWNED = 12;
+    bit [41:0] owned  [TOTAL_SUBBANKS][OWNED];
     bit [41:0] shared [TOTAL_SUBBANKS][5];
 
     for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
-      for (int k = 0; k < 6; k++) begin
-        owned[s][k] = line_of(s, 16 + 8 * k + s, 95, 0);
+      for (int k = 0; k < OWNED; k++) begin
+        owned[s][k] = line_of(s, (k < 6) ? 16 + 8 * k + s : 160 + 8 * (k - 6) + s, 95, 0);
         issue(7, OP_WRITE, owned[s][k]);
       end
       for (int k = 0; k < 5; k++) begin
@@ -1306,8 +1566,8 @@ module jdir_tb;
       issue(7, OP_IOREAD, owned[i % TOTAL_SUBBANKS][0] + 1);
     tick(60);
     for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
-      for (int k = 0; k < 6; k++)
-        issue(k, OP_READ, owned[s][k]);
+      for (int k = 0; k < OWNED; k++)
+        issue(k % 6, OP_READ, owned[s][k]);
       issue(6, OP_READ, shared[s][4]);
     end
     tick(300);
