@@ -327,3 +327,5 @@ check-shares:
 
 check-shares-selftest:
 	KIT_LEFS="$(KIT_LEFS)" bash tests/check_shares.selftest.sh
+
+include tests/targets.mk

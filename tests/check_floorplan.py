@@ -2,7 +2,7 @@
 # ============================================================================
 # check_floorplan.py : placed design against floorplan and scan targets
 # ============================================================================
-"""Holds a level's placed DEF to the floorplan and the scan targets.
+"""Holds a level's placed or final DEF to the floorplan and the scan targets.
 
     python3 tests/check_floorplan.py LEVEL [--def FILE] [--settings FILE]
                                      [--limits FILE] [--lef FILE ...]
@@ -22,7 +22,14 @@ import tomllib
 from pathlib import Path
 
 # ---------------------------------------------------------------- targets
+# Implementation targets of the Jacobsite-DIR specification, section 10.3, and
+# the chains of each group, section 8.2. The top has no utilization target of
+# its own, so it is held to the flow's TARGET_UTILIZATION.
 CHAIN_BALANCE = 0.05          # longest over shortest chain of a group, less one
+CHAIN_MAX_FLOPS = 1100
+CHAINS = {"jdir_bank": 12, "jdir_top": 16}
+PARTITION_UTILIZATION = 0.63  # cells, taps and macros over the core, final layout
+CHANNEL_MAX_UM = 12.0
 CLOCK_PIN_TOLERANCE = 0.01    # share of the edge length
 EDGE_TOLERANCE_UM = 0.5       # a pin this close to an edge lies on it
 HARDENED_BLOCKS = {"jdir_bank"}
@@ -83,7 +90,8 @@ def read_lefs(paths):
     macros, site_height = {}, None
     for path in paths:
         text = read_text(path, "LEF")
-        for match in re.finditer(r"^\s*SITE\s+(\S+)(.*?)^\s*END\s+\1", text, re.M | re.S):
+        # A site's definition, not a macro's SITE statement, which ends in ';'
+        for match in re.finditer(r"^\s*SITE\s+(\S+)[ \t]*\n(.*?)^\s*END\s+\1", text, re.M | re.S):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match[2])
             if size and "CORE" in match[2]:
                 site_height = float(size[2])
@@ -189,7 +197,7 @@ def layer_number(layer):
     return int(match[1]) if match else None
 
 
-def utilization(report, design, macros, site_height, settings):
+def utilization(report, design, macros, site_height, settings, level):
     if site_height is None:
         raise CheckError("no CORE site was read from the LEF files")
     if not design["rows"]:
@@ -200,20 +208,29 @@ def utilization(report, design, macros, site_height, settings):
     top = max(y for _, y, _ in design["rows"]) + site_height
     core = (right - left) * (top - bottom)
     used = 0.0
+    fill = 0
     for name, component in design["components"].items():
         if component["master"] not in macros:
             raise CheckError(f"no LEF for {component['master']} ({name})")
         # A hardened partition lies outside the level's rows
         if component["master"] in HARDENED_BLOCKS:
             continue
-        width, height, _ = macros[component["master"]]
+        width, height, kind = macros[component["master"]]
+        # Fillers and decaps of the final layout only take up what is free
+        if kind == "CORE SPACER":
+            fill += 1
+            continue
         used += width * height
     share = used / core
-    target = settings.get("TARGET_UTILIZATION")
-    if not target:
-        raise CheckError("the settings give no TARGET_UTILIZATION")
-    report.item("utilization", share <= float(target),
-                f"{100 * share:.1f}% of a {right - left:.1f} x {top - bottom:.1f} um core, target {100 * float(target):.0f}%")
+    if level == "jdir_bank":
+        target, source = PARTITION_UTILIZATION, "specification"
+    else:
+        if not settings.get("TARGET_UTILIZATION"):
+            raise CheckError("the settings give no TARGET_UTILIZATION")
+        target, source = float(settings["TARGET_UTILIZATION"]), "flow"
+    report.item("utilization", share <= target,
+                f"{100 * share:.1f}% of a {right - left:.1f} x {top - bottom:.1f} um core, "
+                f"{source} target {100 * target:.0f}%" + (f", {fill} filler{'s' if fill > 1 else ''} left out" if fill else ""))
 
 
 def macro_legality(report, design, macros):
@@ -333,6 +350,29 @@ def orientations(report, design, macros, level):
                 + (f"; wrong: {', '.join(wrong[:4])}" if wrong else ""))
 
 
+def channels(report, design, macros):
+    """Gaps between the partitions of each row, which are placed two by two."""
+    boxes = sorted((box_of(component, macros), name) for name, component in design["components"].items()
+                   if component["master"] in HARDENED_BLOCKS and component["placed"])
+    rows = []
+    for box, name in sorted(boxes, key=lambda item: item[0][1]):
+        row = next((row for row in rows if box[1] < row[0][0][3] and row[0][0][1] < box[3]), None)
+        if row is None:
+            rows.append([(box, name)])
+        else:
+            row.append((box, name))
+    if len(boxes) != 4 or len(rows) != 2 or any(len(row) != 2 for row in rows):
+        report.item("channels", False, f"{len(boxes)} placed partitions in {len(rows)} rows, not two rows of two")
+        return
+    widths = []
+    for row in rows:
+        (west, west_name), (east, east_name) = sorted(row)
+        widths.append((east[0] - west[2], f"{west_name}-{east_name}"))
+    wide = [f"{pair} {width:.2f} um" for width, pair in widths if width > CHANNEL_MAX_UM or width < 0]
+    report.item("channels", not wide,
+                f"{', '.join(f'{pair} {width:.2f} um' for width, pair in widths)}, limit {CHANNEL_MAX_UM:.0f} um")
+
+
 def chains(report, design, settings, level):
     """Traces each chain from its scan_in port through SI and Q/QN to scan_out."""
     components, nets = design["components"], design["nets"]
@@ -340,10 +380,7 @@ def chains(report, design, settings, level):
     for net, ends in nets.items():
         for end in ends:
             net_of[end] = net
-    for key in ("SCAN_CHAINS", "SCAN_MAX"):
-        if not settings.get(key):
-            raise CheckError(f"the settings give no {key}")
-    wanted, most = int(settings["SCAN_CHAINS"]), int(settings["SCAN_MAX"])
+    wanted, most = CHAINS[level], CHAIN_MAX_FLOPS
     excluded = settings.get("SCAN_EXCLUDE", "").split()
 
     def scan_loads(net, depth=0):
@@ -365,6 +402,10 @@ def chains(report, design, settings, level):
                 more_loads, more_ports = scan_loads(net_of[(inst, "Y")], depth + 1)
                 loads += more_loads
                 ports += more_ports
+            elif master.startswith("AND2") and pin in ("A", "B") and depth < 8 and (inst, "Y") in net_of:
+                # A tail may reach its port through a gate with the test mode,
+                # but a chain never passes a gate on the way to a flop
+                ports += scan_loads(net_of[(inst, "Y")], depth + 1)[1]
         return loads, ports
 
     def follow(net):
@@ -466,10 +507,12 @@ def main():
         macros, site_height = read_lefs(lefs)
         design = read_def(def_file)
         print(f"{args.level}: {def_file}, {len(design['components'])} components, {len(design['pins'])} signal ports")
-        utilization(report, design, macros, site_height, settings)
+        utilization(report, design, macros, site_height, settings, args.level)
         keepouts(report, design, macros)
         pin_sides(report, design, args.level)
         orientations(report, design, macros, args.level)
+        if args.level == "jdir_top":
+            channels(report, design, macros)
         macro_legality(report, design, macros)
         chains(report, design, settings, args.level)
         layers(report, design, settings, limits)

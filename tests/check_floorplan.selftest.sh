@@ -39,6 +39,51 @@ for item in utilization keepouts pins/sides pins/clock orientation macros/legal 
   fi
 done
 
+# ---------------------------------------------------------------- final layout
+# Fillers fill what is free, so a filler in place of the third SRAM must
+# bring utilization under the target
+sed 's/- u_sram_full fakeram_256x64 /- u_fill FILLER_SPACER /' tests/cases/floorplan_bad.def >"$work/filled.def"
+python3 tests/check_floorplan.py jdir_bank --def "$work/filled.def" "${lefs[@]}" --lef tests/cases/floorplan_spacer.lef \
+  --settings tests/cases/floorplan_bad.mk >"$work/filled.log" 2>&1
+if ! grep -q "^PASS  utilization .*, 1 filler left out" "$work/filled.log"; then
+  echo "selftest FAIL: a filler counted as used area"
+  status=1
+fi
+
+# One chain over 1,100 flops and 10% apart fails, 1,100 and 4.8% apart passes
+python3 tests/cases/chains_def.py 1000,1000,1000,1000,1000,1000,1000,1000,1000,1000,1000,1101 >"$work/long.def"
+check "$work/long.def" "$work/long.log"
+for item in chains/length chains/balance; do
+  if ! grep -q "^FAIL  $item " "$work/long.log"; then
+    echo "selftest FAIL: a chain of 1,101 flops did not fail $item"
+    status=1
+  fi
+done
+python3 tests/cases/chains_def.py 1050,1050,1050,1050,1050,1050,1050,1050,1050,1050,1050,1100 >"$work/full.def"
+if ! check "$work/full.def" "$work/full.log"; then
+  echo "selftest FAIL: chains of 1,050 and 1,100 flops failed"
+  grep "^FAIL" "$work/full.log"
+  status=1
+fi
+
+# A channel of 20.16 um between the north partitions fails, 4.32 um passes
+top_check() {
+  python3 tests/check_floorplan.py jdir_top --def "$1" "${lefs[@]}" --lef tests/cases/floorplan_top.lef \
+    --settings tests/cases/floorplan_top_bad.mk >"$2" 2>&1
+}
+top_check tests/cases/floorplan_top_bad.def "$work/top.log"
+if ! grep -q "^FAIL  channels .*u_bank0-u_bank1 20.16 um" "$work/top.log"; then
+  echo "selftest FAIL: a channel of 20.16 um did not fail"
+  status=1
+fi
+sed 's/u_bank1 jdir_bank + FIXED ( 267696/u_bank1 jdir_bank + FIXED ( 251856/' \
+  tests/cases/floorplan_top_bad.def >"$work/top_good.def"
+top_check "$work/top_good.def" "$work/top_good.log"
+if ! grep -q "^PASS  channels .*u_bank0-u_bank1 4.32 um" "$work/top_good.log"; then
+  echo "selftest FAIL: a channel of 4.32 um did not pass"
+  status=1
+fi
+
 # A missing file and a DEF that was cut short must fail too
 if check "$work/missing.def" "$work/missing.log" || ! grep -q "FLOORPLAN FAIL: DEF not found" "$work/missing.log"; then
   echo "selftest FAIL: a missing DEF did not fail"

@@ -44,6 +44,18 @@ if ! check "$work/good.def" "$work/good.log"; then
   status=1
 fi
 
+# Fillers and decaps of the final layout are no cells: with twenty SLVT ones
+# added, the good case must still pass
+awk '/^COMPONENTS/ { $2 += 20; print; for (i = 0; i < 10; i++) {
+       printf "    - FILLER_%d FILLER_ASAP7_75t_SL + PLACED ( %d 2160 ) N ;\n", i, 1000 * i
+       printf "    - DECAP_%d DECAPx1_ASAP7_75t_SL + PLACED ( %d 3240 ) N ;\n", i, 1000 * i }
+       next } { print }' "$work/good.def" >"$work/filled.def"
+if ! check "$work/filled.def" "$work/filled.log" || ! grep -q "^PASS  slvt  2 of 8 cells" "$work/filled.log"; then
+  echo "selftest FAIL: fillers or decaps counted as cells"
+  cat "$work/filled.log"
+  status=1
+fi
+
 # A hold name on a cell that is no buffer, a master without LEF, a missing
 # file and a DEF cut short must fail too
 sed 's/- hold2 HB1xp67_ASAP7_75t_L/- hold2 NAND2xp5_ASAP7_75t_L/' tests/cases/shares_bad.def >"$work/named.def"

@@ -6,9 +6,10 @@ UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 60048 49950 ) ;
 ROW ROW_0 asap7sc7p5t 432 540 N DO 1096 BY 1 STEP 54 0 ;
 ROW ROW_1 asap7sc7p5t 432 46440 FS DO 1096 BY 1 STEP 54 0 ;
-COMPONENTS 5 ;
+COMPONENTS 6 ;
     - u_sram fakeram_256x64 + FIXED ( 20000 4050 ) S ;
     - u_sram_overlap fakeram_256x64 + FIXED ( 30000 4050 ) N ;
+    - u_sram_full fakeram_256x64 + FIXED ( 40000 4050 ) N ;
     - u_flop0 SDFHx1_ASAP7_75t_R + PLACED ( 2000 540 ) N ;
     - u_flop1 SDFHx1_ASAP7_75t_R + PLACED ( 4000 540 ) N ;
     - u_near BUFx2_ASAP7_75t_R + PLACED ( 37000 4050 ) N ;
