@@ -34,8 +34,16 @@ R2      a211e89     jdir_bank  final (routed)     +8.6      0            +7.0 (F
 C3      a211e89     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        48     --              func IR 0.265%, drc on SRAM abstracts, ``bank-signoff.rst``
 C4      a211e89     jdir_bank  power, IR          --        --           --         --        --     --              shift-run IR 0.035%, ``bank-signoff.rst``
 T4      7b328e6     jdir_top   global route       -250.2    -310.80      +1.0 (FF)  11,415    --     107,515         baseline of ``top-route.rst``
-T9      fa5b4bd     jdir_top   detailed route     0.0       0            -2.2 (FF)  528       0      84,158          east regfile pins between M5 tracks
-R3      7f85549     jdir_top   final (routed)     0.0       0            +3.3 (FF)  528       0      84,259, 74.5%   hold repair after routing, ``top-route.rst``
+T9      7523836     jdir_top   detailed route     0.0       0            -2.2 (FF)  528       0      84,158          east regfile pins between M5 tracks
+R3      2f677a6     jdir_top   final (routed)     0.0       0            +3.3 (FF)  528       0      84,259, 74.5%   hold repair after routing, ``top-route.rst``
+B5      11b5a43     both       RTL testbench      --        --           --         --        --     --              11 of 11 pass with the new runs, ``doc/verification.rst``
+M5      11b5a43     both       coverage, mutants  --        --           --         --        --     --              mutants 29 and 27 of 30, lines 99.3% and 98.9%
+E1      8cb6a8e     both       equivalence        --        --           --         --        --     --              routed partition, placed top: equal, ``checks-final.rst``
+E2      8cb6a8e     jdir_top   equivalence        --        --           --         --        --     --              routed top of R3: equal
+F1      8cb6a8e     jdir_top   flat timing        -73.2     --           --         --        --     --              placed top, estimated wires, against -45 ps
+F2      8cb6a8e     jdir_top   flat timing        -35.2     --           -956.7     --        --     --              routed top of R3, shift hold from the SDC's -to on partition pins
+K1      8cb6a8e     jdir_bank  final checks       --        --           --         --        --     --              utilization 61.9%, hold buffers 0.54%, chains 902-903
+K2      8cb6a8e     jdir_top   final checks       --        --           --         --        --     --              hold buffers 2.06%, channels 4.32 um, chains 990-991
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of

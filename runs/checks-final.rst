@@ -8,11 +8,11 @@ Runs E1 to K2: equivalence, flat timing and final layouts
 
 These runs check the last netlists of the layout against the RTL, time the
 top flat with the four copies of the routed partition, and hold the final
-DEFs to the floorplan and cell-share targets. The checks ran on the working
-tree of commit 7b328e6 with their own files uncommitted. Their inputs were
+DEFs to the floorplan and cell-share targets. The checks are those of commit
+8cb6a8e, and ran on the layouts of commit 7b328e6. Their inputs were
 the routed partition of that tree (``13_final.odb``, ``final.v``,
 ``final.def``), its placed top (``9_dpl.odb``), and the routed top of run
-R3 (commit 7c318a5, whose RTL, constraints and partition views equal those
+R3 (commit 3a16c8e, whose RTL, constraints and partition views equal those
 of the tree). The routed top was taken from its own build folder through
 ``EQUIV_BUILD``, ``TOP_BUILD`` and ``FINAL_BUILD``. The runs are given in
 the following table. All used 4 threads.
