@@ -329,3 +329,4 @@ check-shares-selftest:
 	KIT_LEFS="$(KIT_LEFS)" bash tests/check_shares.selftest.sh
 
 include tests/targets.mk
+include tests/clocks.mk

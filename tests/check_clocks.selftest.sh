@@ -1,0 +1,119 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_clocks.selftest.sh : the clock check on the partition and bad cases
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+for name in CLOCKS_RUN CLOCKS_LEVEL CLOCKS_INPUT CLOCKS_WORK LIB_FILES FF_LIB_FILES TECH_LEF SC_LEFS PLATFORM_DIR; do
+  if [ -z "${!name:-}" ]; then
+    echo "selftest FAIL: $name is not set (run it through make)"
+    exit 1
+  fi
+done
+if [ ! -s "$CLOCKS_INPUT" ]; then
+  echo "selftest FAIL: no database at $CLOCKS_INPUT"
+  exit 1
+fi
+
+mkdir -p "$CLOCKS_WORK"
+work=$(mktemp -d "$CLOCKS_WORK/selftest.XXXXXX")
+trap 'rm -rf "$work"' EXIT
+
+# check <database> <log> [corner] [SDC folder]
+check() {
+  local libs=$LIB_FILES
+  if [ "${3:-SS}" = FF ]; then
+    libs=$FF_LIB_FILES
+  fi
+  CHECK_LEVEL=$CLOCKS_LEVEL CHECK_CORNER=${3:-SS} CHECK_INPUT=$1 CHECK_SDC_DIR=${4:-} LIB_FILES=$libs \
+    $CLOCKS_RUN tests/check_clocks.tcl >"$2" 2>&1
+}
+
+# expect <log> <pattern> <what failed to show>
+expect() {
+  if ! grep -q -- "$2" "$1"; then
+    echo "selftest FAIL: $3"
+    grep "CLOCKS" "$1" | tail -5
+    exit 1
+  fi
+}
+
+# ---------------------------------------------------------------- top
+# The top may miss a limit of its own, so its cases are judged by the lines
+# that they change: the last stagger step at FF and the head-latch margin.
+if [ "$CLOCKS_LEVEL" = jdir_top ]; then
+  check "$CLOCKS_INPUT" "$work/good.log" FF
+  expect "$work/good.log" "^CLOCKS PASS stagger FF, group 4 after group 3" "the last stagger step fails on the routed top"
+
+  CASE_INPUT=$CLOCKS_INPUT CASE_OUTPUT=$work/fast.odb \
+    $CLOCKS_RUN tests/cases/clocks_fast_step.tcl >"$work/fast_case.log" 2>&1
+  if [ ! -s "$work/fast.odb" ]; then
+    echo "selftest FAIL: the fast step case could not be made"
+    tail -5 "$work/fast_case.log"
+    exit 1
+  fi
+  if check "$work/fast.odb" "$work/fast.log" FF; then
+    echo "selftest FAIL: the check passed a top with the last stagger step on LVT cells"
+    exit 1
+  fi
+  expect "$work/fast.log" "^CLOCKS FAIL stagger FF, group 4 after group 3" "the fast step failed for another reason"
+  rm -f "$work/fast.odb"
+
+  CLOCKS_HEAD_MARGIN=5000 check "$CLOCKS_INPUT" "$work/head.log" SS
+  expect "$work/head.log" "^CLOCKS FAIL head-latch margin SS" "a head-latch margin of 5 ns did not fail"
+
+  grep -h "stagger FF, group 4\|head-latch" "$work/good.log" "$work/fast.log" "$work/head.log"
+  echo "selftest PASS: the fast stagger step and a 5 ns head-latch margin fail"
+  exit 0
+fi
+
+# ---------------------------------------------------------------- routed partition
+check "$CLOCKS_INPUT" "$work/good.log"
+expect "$work/good.log" "^CLOCKS PASS skew func SS" "the skew of the routed partition fails"
+
+# ---------------------------------------------------------------- slow branch
+CASE_INPUT=$CLOCKS_INPUT CASE_OUTPUT=$work/slow.odb \
+  $CLOCKS_RUN tests/cases/clocks_slow_branch.tcl >"$work/slow_case.log" 2>&1
+if [ ! -s "$work/slow.odb" ]; then
+  echo "selftest FAIL: the slow branch case could not be made"
+  tail -5 "$work/slow_case.log"
+  exit 1
+fi
+if check "$work/slow.odb" "$work/slow.log"; then
+  echo "selftest FAIL: the check passed a partition with one branch on RVT buffers"
+  exit 1
+fi
+expect "$work/slow.log" "^CLOCKS FAIL skew func SS" "the slow branch failed for another reason"
+rm -f "$work/slow.odb"
+
+# ---------------------------------------------------------------- moved buffer
+CASE_INPUT=$CLOCKS_INPUT CASE_OUTPUT=$work/moved.odb \
+  $CLOCKS_RUN tests/cases/clocks_moved_buffer.tcl >"$work/moved_case.log" 2>&1
+if [ ! -s "$work/moved.odb" ]; then
+  echo "selftest FAIL: the moved buffer case could not be made"
+  tail -5 "$work/moved_case.log"
+  exit 1
+fi
+if check "$work/moved.odb" "$work/moved.log"; then
+  echo "selftest FAIL: the check passed a clock buffer moved off its wires"
+  exit 1
+fi
+expect "$work/moved.log" "^CLOCKS FAIL: 2 clock nets are open or shorted" "the moved buffer failed for another reason"
+rm -f "$work/moved.odb"
+
+# ---------------------------------------------------------------- nothing to measure
+if check "$work/missing.odb" "$work/missing.log"; then
+  echo "selftest FAIL: the check passed without a database"
+  exit 1
+fi
+expect "$work/missing.log" "^CLOCKS FAIL: cannot read" "a missing database failed for another reason"
+
+if check "$CLOCKS_INPUT" "$work/no_clock.log" SS tests/cases/clocks_no_clock; then
+  echo "selftest FAIL: the check passed without a clock"
+  exit 1
+fi
+expect "$work/no_clock.log" "^CLOCKS FAIL: func.sdc defines no clock" "the SDC without a clock failed for another reason"
+
+grep "^CLOCKS" "$work/good.log" "$work/slow.log" "$work/moved.log" | sed 's/^[^:]*\///'
+echo "selftest PASS: the routed partition passes, the slow branch, the moved buffer, a missing database and a missing clock fail"
