@@ -24,7 +24,7 @@ NETLIST   := $(B)/1_synth.v
 include tools/flow.mk
 
 .PHONY: all place synth floorplan pins macros pdn scan gpl stitch dpl \
-        abstract picture doc-picture model clean FORCE ci \
+        abstract picture doc-picture model clean FORCE ci signoff \
         check-floorplan check-floorplan-selftest check-crossgroup check-crossgroup-selftest
 .DELETE_ON_ERROR:
 
@@ -220,6 +220,10 @@ ci:
 	bash tests/ci.sh
 
 # ---------------------------------------------------------------- other targets
+# Every level to GDS, the whole sign-off and the own checks, outside CI
+signoff:
+	bash tests/signoff.sh
+
 model:
 	$(MAKE) -C model
 
