@@ -88,7 +88,7 @@ repair after routing.
 3 Results
 =========
 
-Run R3 is ``make LEVEL=jdir_top THREADS=8 final`` on commit 7f85549 in the
+Run R3 is ``make LEVEL=jdir_top THREADS=8 final`` on commit 2f677a6 in the
 same build, whose stages up to ``grt`` are those of T9. Each stage ran on 8
 threads. The figures are given in the following table, in the flow's merged
 mode, on estimated wires after ``cts``, global routes after ``grt`` and
