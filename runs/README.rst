@@ -35,7 +35,7 @@ C3      a211e89     jdir_bank  whole sign-off     +29.8     0            +6.8 (F
 C4      a211e89     jdir_bank  power, IR          --        --           --         --        --     --              shift-run IR 0.035%, ``bank-signoff.rst``
 T4      7b328e6     jdir_top   global route       -250.2    -310.80      +1.0 (FF)  11,415    --     107,515         baseline of ``top-route.rst``
 T9      7523836     jdir_top   detailed route     0.0       0            -2.2 (FF)  528       0      84,158          east regfile pins between M5 tracks
-R3      2f677a6     jdir_top   final (routed)     0.0       0            +3.3 (FF)  528       0      84,259, 74.5%   hold repair after routing, ``top-route.rst``
+R3      1a1f059     jdir_top   final (routed)     0.0       0            +3.3 (FF)  528       0      84,259, 74.5%   hold repair after routing, ``top-route.rst``
 B5      11b5a43     both       RTL testbench      --        --           --         --        --     --              11 of 11 pass with the new runs, ``doc/verification.rst``
 M5      11b5a43     both       coverage, mutants  --        --           --         --        --     --              mutants 29 and 27 of 30, lines 99.3% and 98.9%
 E1      8cb6a8e     both       equivalence        --        --           --         --        --     --              routed partition, placed top: equal, ``checks-final.rst``
@@ -54,6 +54,6 @@ commit given. Its figures equal those of the working build of the same
 commit, since the flow is repeatable at a fixed thread count (8). The overflow
 of T3 is counted at global routing, in tracks. Trials T4 to T9 and run R3
 ran in one working build, in which the partition was placed and routed
-first. Their overflow is that of the first global route, and their slack
+first, and a clean clone of commit 1a1f059 gave the same reports as R3. Their overflow is that of the first global route, and their slack
 is on propagated clocks at global routing for T4 and on extracted wires for
 T9 and R3.

@@ -59,6 +59,12 @@ The flow now does the following at the top.
   violation left.
 - The GDS merge takes each macro that is a level of the design from that
   level's own GDS, so ``final.gds`` holds the routed partition in full.
+- The route reserve, the hold margin and the crosstalk setting have their
+  defaults in the platform include. Without them the top's values reached
+  the partition's build through the environment, outside its stage keys. A
+  clean build of commit 2ab7385 routed the partition with the top's 10 ps
+  hold margin and 20% reserve, and its top then missed setup by 42.6 ps
+  after routing.
 
 The trials are given in the following table, with the figures after repair
 at global route. The overflow is that of the first global route, against
@@ -120,6 +126,10 @@ The routed report holds these lines::
     hold_ff                           3.3 ps
     antenna_violations                  0
     drc_violations                      0
+
+A clean clone of commit 1a1f059, built from nothing in another folder with
+``make LEVEL=jdir_top THREADS=8 final``, gave the partition's reports of
+run R2 and the same reports as R3 at every stage from ``cts`` to ``final``.
 
 The merge log reads ``merge_gds: jdir_bank taken from
 build/jdir_bank/jdir_bank.gds`` and ``merge_gds: 461 cells, top jdir_top``.
