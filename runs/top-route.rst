@@ -62,7 +62,7 @@ The flow now does the following at the top.
 - The route reserve, the hold margin and the crosstalk setting have their
   defaults in the platform include. Without them the top's values reached
   the partition's build through the environment, outside its stage keys. A
-  clean build of commit 2ab7385 routed the partition with the top's 10 ps
+  clean build of commit f34c077 routed the partition with the top's 10 ps
   hold margin and 20% reserve, and its top then missed setup by 42.6 ps
   after routing.
 
