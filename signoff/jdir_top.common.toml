@@ -121,6 +121,12 @@ what   = "latch"
 names  = ["g_lockup*"]
 reason = "DLLx1 lockup latches at the head of each chain of groups 1 to 4, open while the group 0 clock is low"
 
+[[allow]]
+what   = "unread_input"
+names  = ["rx*_flit[32]", "rx*_flit[33]", "rx*_flit[34]", "rx*_flit[35]",
+          "rx*_flit[36]", "rx*_flit[37]", "rx*_flit[38]", "rx*_flit[39]", "rx*_flit[40]", "rx*_flit[41]"]
+reason = "the ingress flit format defines no field in bits 41:32 (interface, ingress flit format), so no logic reads them"
+
 # ============================================================================
 # Scan
 # ============================================================================
