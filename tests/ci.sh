@@ -52,8 +52,8 @@ step() {
 
 # Function at both levels, beside the layout
 (
-  step bench_top  signoff run signoff/jdir_top.toml  --only lock,design,bench --out "$OUT/bench_top"
-  step bench_bank signoff run signoff/jdir_bank.toml --only lock,design,bench --out "$OUT/bench_bank"
+  step bench_top  signoff run signoff/jdir_top.toml  --only lock,design,bench,coverage,mutants --out "$OUT/bench_top"
+  step bench_bank signoff run signoff/jdir_bank.toml --only lock,design,bench,coverage,mutants --out "$OUT/bench_bank"
   echo "$passed $failed $failures" >"$OUT/function.status"
 ) &
 function_job=$!
@@ -67,6 +67,8 @@ step route_check_bank python3 tests/check_route.py jdir_bank
 step place_top make LEVEL=jdir_top THREADS="$THREADS" place
 step early_top signoff run signoff/jdir_top.toml --early build/jdir_top/placed.def --out "$OUT/early_top"
 step floorplan_top make LEVEL=jdir_top check-floorplan
+step route_top make LEVEL=jdir_top THREADS="$THREADS" final
+step route_check_top python3 tests/check_route.py jdir_top
 step grid_bank signoff run signoff/jdir_bank.toml --only grid --out "$OUT/grid_bank"
 step grid_top signoff run signoff/jdir_top.toml --only grid --out "$OUT/grid_top"
 step crossgroup_bank make LEVEL=jdir_bank check-crossgroup
@@ -76,13 +78,25 @@ step shares_top make LEVEL=jdir_top check-shares
 step scan_flush_bank make LEVEL=jdir_bank check-scan-flush
 step scan_flush_top make LEVEL=jdir_top check-scan-flush
 step reset_sim make check-reset-sim
-step_listed reset_sim_placed make check-reset-sim-placed
+step final_bank make LEVEL=jdir_bank check-final
+step final_top make LEVEL=jdir_top check-final
+step clocks_bank make LEVEL=jdir_bank check-clocks
+step clocks_top make LEVEL=jdir_top check-clocks
+step equiv_bank make LEVEL=jdir_bank check-equiv
+step equiv_top make LEVEL=jdir_top check-equiv
+step_listed flat_timing make check-flat-timing
+step reset_sim_placed make check-reset-sim-placed
 step selftest_floorplan make check-floorplan-selftest
 step selftest_crossgroup make check-crossgroup-selftest
 step selftest_shares make check-shares-selftest
 step selftest_scan_flush make check-scan-flush-selftest
 step selftest_reset_sim make check-reset-sim-selftest
 step selftest_route bash tests/check_route.selftest.sh
+step selftest_clocks_bank make LEVEL=jdir_bank check-clocks-selftest
+step selftest_clocks_top make LEVEL=jdir_top check-clocks-selftest
+step selftest_equiv_bank make LEVEL=jdir_bank check-equiv-selftest
+step selftest_equiv_top make LEVEL=jdir_top check-equiv-selftest
+step selftest_flat_timing make check-flat-timing-selftest
 
 wait "$function_job"
 read -r fpassed ffailed ffailures <"$OUT/function.status" || true
