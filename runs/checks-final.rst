@@ -192,7 +192,10 @@ exception::
 The functional paths from group 0 into the partitions, which the stagger
 makes about 1 ns short at FF, are then timed for hold. In a scratch session
 with the same exception written with ``-through``, shift hold came to
-+20.7 ps at SS and +3.1 ps at FF. Sign-off reads the layout flat as well.
++20.7 ps at SS and +3.1 ps at FF. The constraints now name those inputs with
+``-through`` in shift mode, which removes the same paths with the partition
+as a macro, and run F3 on the rebuilt top (the same layout as R3) gives
+exactly those shift figures. Func and capture stay as in F2.
 
 2.3 Self-test
 -------------
@@ -255,12 +258,11 @@ Command                                         Time
 - Flat timing fails. The placed top misses its setup limit in ``func`` and
   ``capture`` at SS (-73.2 ps against -45 ps, F1). The routed top misses
   setup at SS by 35.2 ps on ``pt_out``, hold by 0.8 ps (SS) and 2.2 ps (FF)
-  on ``scan_in`` into the lock-up latches, and hold in ``shift`` by
-  1,889 ps (SS) and 956.7 ps (FF) through the dropped false paths (F2).
+  on ``scan_in`` into the lock-up latches (F2, F3). The shift hold miss of
+  F2 (1,889 ps at SS) is gone in F3.
 - At the top the scan flops' ``SE`` pins are tied in the checked copy, so
   equivalence says nothing about the scan enable's wiring.
 - The equivalence self-test finds a changed gate near an output. A change
   seen only through an SRAM write and read was not found within 8 minutes.
-- The routed top was checked in its own build folder. The tree's own
-  ``build/jdir_top`` is placed only, so ``make check-flat-timing`` and
-  ``make LEVEL=jdir_top check-equiv`` there take the placed top.
+- Runs E2, F2 and K2 read the routed top from its own build folder. F3
+  read the top built in place from the committed flow.

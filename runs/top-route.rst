@@ -167,7 +167,11 @@ slack at SS.
   the same. The least was 362 tracks in T8, which differs from T9 only in
   the east register file's place and the hold margin. A lower placement
   density moved the overflow rather than removing it (T6).
-- The shift gap from group 3 to group 4 is 188.0 ps at FF without derates,
+- The project's clock check (run K3), which takes each partition's
+  registers through the clock tree delay of its view, measures 218.0 to
+  225.0 ps between groups at FF and passes every skew and stagger target.
+  The scratch measurement above differs from it in the partition's range.
+  By that measurement the shift gap from group 3 to group 4 is 188.0 ps at FF without derates,
   against the specification's 200 ps, and the gaps from group 1 to 3 are
   only 2 to 6 ps above it. They are set by the stagger chain, whose step is
   about 239 ps at FF in this layout against 258.7 ps in the specification's
