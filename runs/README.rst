@@ -45,7 +45,7 @@ F2      8cb6a8e     jdir_top   flat timing        -35.2     --           -956.7 
 K1      8cb6a8e     jdir_bank  final checks       --        --           --         --        --     --              utilization 61.9%, hold buffers 0.54%, chains 902-903
 K2      8cb6a8e     jdir_top   final checks       --        --           --         --        --     --              hold buffers 2.06%, channels 4.32 um, chains 990-991
 K3      dec7d04     both       clock check        --        --           +513.7     --        --     --              R3 layout: skew 68.3 ps SS all clk, stagger >= 218.0 ps FF, head latch +513.7 ps
-F3      dec7d04     jdir_top   flat timing        -35.2     -0.52        -2.2 (FF)  --        --     --              R3 layout, shift exceptions by -through: shift passes, func/capture miss
+F3      dec7d04     jdir_top   flat timing        -35.2     -0.52        -2.2 (FF)  --        --     --              R3 layout, -to on partition pins read as -through: shift passes, func/capture miss
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of

@@ -192,10 +192,14 @@ exception::
 The functional paths from group 0 into the partitions, which the stagger
 makes about 1 ns short at FF, are then timed for hold. In a scratch session
 with the same exception written with ``-through``, shift hold came to
-+20.7 ps at SS and +3.1 ps at FF. The constraints now name those inputs with
-``-through`` in shift mode, which removes the same paths with the partition
-as a macro, and run F3 on the rebuilt top (the same layout as R3) gives
-exactly those shift figures. Func and capture stay as in F2.
++20.7 ps at SS and +3.1 ps at FF. Written so in the constraints, the
+exception removed the same paths with the partition as a macro, but the
+early sign-off's exception check then found that it matched no path, so the
+constraints keep ``-to``. The flat-timing script instead gives each false
+path that ends at hierarchical pins with ``-through`` while it reads the
+constraints, and prints how many it changed (one in shift mode, none in
+func and capture). Run F3 on the same layout as R3 gives exactly the shift
+figures above. Func and capture stay as in F2.
 
 2.3 Self-test
 -------------

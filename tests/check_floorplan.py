@@ -398,7 +398,7 @@ def chains(report, design, settings, level):
                 loads.append((inst, ("Q",), 0))
             elif master == "jdir_bank" and pin.startswith("scan_in"):
                 loads.append((inst, (pin.replace("scan_in", "scan_out"),), 0))
-            elif master.startswith(("BUF", "HB", "INV")) and pin == "A" and depth < 8 and (inst, "Y") in net_of:
+            elif master.startswith(("BUF", "HB", "INV", "CKINV", "CKBUF")) and pin == "A" and depth < 8 and (inst, "Y") in net_of:
                 more_loads, more_ports = scan_loads(net_of[(inst, "Y")], depth + 1)
                 loads += more_loads
                 ports += more_ports

@@ -198,11 +198,9 @@ set bank_inputs  [get_pins {u_bank*/req_valid* u_bank*/req_data* u_bank*/rsp_cre
 set bank_outputs [get_pins {u_bank*/req_credit* u_bank*/rsp_valid* u_bank*/rsp_data*
                             u_bank*/inv_valid* u_bank*/inv_data* u_bank*/cfg_sweep_done
                             u_bank*/cfg_ecc_*}]
-# In shift mode the bank inputs are named with -through, because flat timing
-# reads them as hierarchical pins, which -to would drop.
 if {$mode eq "shift"} {
   # functional data from group 0 into a bank is not captured while shifting
-  set_false_path -from [get_clocks shift_g0] -through $bank_inputs
+  set_false_path -from [get_clocks shift_g0] -to $bank_inputs
   # functional data from a bank into group 0 is not captured while shifting
   set_false_path -through $bank_outputs -to [get_clocks shift_g0]
 } elseif {$mode eq "flow"} {

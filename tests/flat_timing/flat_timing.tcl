@@ -89,9 +89,37 @@ foreach bank $banks {
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
-if {[catch {read_sdc $::env(SDC_FILE)} message]} {
+
+# The constraints end some false paths at the partitions' input pins, which
+# are leaf pins of a macro in sign-off. In the flat netlist they are
+# hierarchical and cannot end a path, so the timer would drop the exception.
+# Such an exception is given with -through instead, which removes the same
+# paths.
+rename set_false_path set_false_path_of_sdc
+proc set_false_path {args} {
+  set index [lsearch -exact $args -to]
+  if {$index >= 0} {
+    set hierarchical 0
+    foreach object [lindex $args [expr {$index + 1}]] {
+      if {![catch {get_property $object is_hierarchical} value] && $value} {
+        set hierarchical 1
+      }
+    }
+    if {$hierarchical} {
+      lset args $index -through
+      incr ::through_exceptions
+    }
+  }
+  set_false_path_of_sdc {*}$args
+}
+set through_exceptions 0
+set sdc_status [catch {read_sdc $::env(SDC_FILE)} message]
+rename set_false_path {}
+rename set_false_path_of_sdc set_false_path
+if {$sdc_status} {
   fail "cannot read $::env(SDC_FILE): $message"
 }
+puts "flat exceptions moved from -to to -through: $through_exceptions"
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
