@@ -270,6 +270,14 @@ module jdir_tb;
     return rst_n !== 1'b1 && !mode_model[1];
   endfunction
 
+  // Shifting loads arbitrary state into the clk domain, which then shows on
+  // the channel outputs until rst_n clears it in functional mode. The
+  // partners stay in reset over that time and judge nothing.
+  bit shifted = 1'b0;
+
+  always @(posedge shift_clk)
+    shifted = 1'b1;
+
   always @(posedge clk) begin
     bit any_output;
     bit any_credit;
@@ -277,7 +285,9 @@ module jdir_tb;
 
     cycle++;
     model.cycle = cycle;
-    in_reset    = partner_reset();
+    if (partner_reset())
+      shifted = 1'b0;
+    in_reset = partner_reset() || shifted;
 
     for (int i = 0; i < PORTS; i++)
       chip[i].clock(cycle, in_reset, rx_credit[i], tx_valid[i] === 1'b1, tx_flit[i]);
