@@ -24,7 +24,7 @@ NETLIST   := $(B)/1_synth.v
 include tools/flow.mk
 
 .PHONY: all place synth floorplan pins macros pdn scan gpl stitch dpl \
-        abstract picture doc-picture model clean FORCE ci signoff \
+        abstract picture doc-picture doc-picture-routed model clean FORCE ci signoff \
         check-floorplan check-floorplan-selftest check-crossgroup check-crossgroup-selftest
 .DELETE_ON_ERROR:
 
@@ -135,6 +135,11 @@ doc-picture: $(B)/placed.def $(FLOW_DIR)/common/picture.tcl
 	@mkdir -p doc/images
 	INPUT_DEF=$< OUTPUT_IMAGE=$(ROOT)/doc/images/$(LEVEL)_placed.png RESOLUTION=0.25 $(run_picture) \
 	  > $(B)/logs/doc_picture.log 2>&1 || { tail -20 $(B)/logs/doc_picture.log; exit 1; }
+
+doc-picture-routed: $(B)/final.def $(FLOW_DIR)/common/picture.tcl
+	@mkdir -p doc/images
+	INPUT_DEF=$< OUTPUT_IMAGE=$(ROOT)/doc/images/$(LEVEL)_routed.png RESOLUTION=0.25 $(run_picture) \
+	  > $(B)/logs/doc_picture_routed.log 2>&1 || { tail -20 $(B)/logs/doc_picture_routed.log; exit 1; }
 
 # The abstract is taken from the routed database, so the views carry the
 # level's own clock tree. Its script belongs to the level that places this
