@@ -813,6 +813,29 @@ than 1.6:1. The M5 straps of a partition were tightened to bring the
 estimated drop from 2.3% to about 1.0%, which is still above its 0.6%
 share.
 
+9.6 Outline at RTL freeze
+-------------------------
+
+The RTL is frozen at commit a0bd52a, and it is unchanged since. Later RTL
+changes need a reason from a report, a review or a failing test. The
+outlines measured on the routed layouts at the freeze (runs R2 and R3 of the
+run table) are given in the following table.
+
+==================================  ======================================
+Quantity                            Routed layout
+==================================  ======================================
+Partition outline                   245.376 x 118.800 um
+Die                                 499.392 x 353.700 um (1.41:1)
+Spine height                        111.78 um
+Channel between partitions          4.32 um
+Bumps                               32 VDD and 31 VSS at 50 um
+==================================  ======================================
+
+The spine grew from the first placement because the pass-through bus and
+the partition pins are now planned on 52% of the M4 and M6 tracks across it,
+in place of 60%. With the other fixes of run R3 this brought global routing
+of the top from 11,415 to 528 tracks of overflow.
+
 
 10 Budgets
 ==========
@@ -985,18 +1008,20 @@ yet settled by a run.
 
 The following faults and misses are known from runs and stay open.
 
-- Mutants fall short of their bar of 85% at both levels (top 25 of 30,
-  partition 24 of 30, run B4). The survivors lie in the pseudo-LRU state
-  and its bypass, the error-injection decode, the receive arbiter, the
-  shift stagger chain, the line-way choice, the ECC decode and the replay
-  of the in-flight table.
-- The static drop inside a partition is estimated at about 1.0% against its
-  0.6% share (section 9.5), before any sign-off drop run.
-- On the stitched layout netlists, 19 of the 64 ``scan_out`` bits stay
-  unknown after reset, because those chains end on storage flops that
-  ``rst_n`` does not clear. The RTL and the synthesized netlists are clean.
-- The partition's output budget leaves it +2.0 ps after placement and
-  +3.3 ps after routing.
-- The top does not route yet: global routing misses setup by 118 ps and
-  detailed routing leaves violations at the pass-through strip and the east
-  register file.
+- Mutants meet their bar at both levels (top 29 of 30, partition 27 of 30,
+  run M5). The survivors are the inverted stagger chain buffer, which no
+  port of the RTL shows, a line hit and a line way choice that need a stale
+  line entry, and an ECC correction of a bit that error injection never
+  flips. They are argued, not proved, unreachable.
+- Global routing of the top ends with 528 tracks of overflow, one or two a
+  gcell around the center of the spine (run R3). Detailed routing is clean.
+- Flat timing of the top with the four routed partitions misses setup at SS
+  by 35.2 ps on ``pt_out[572]`` and hold at FF by 2.2 ps from ``scan_in``
+  into the lockup latches, in func and capture (run F3). The first comes
+  from the port budget, which counts from the mean clock arrival over every
+  register when the partitions are flat.
+- The stagger step at FF is about 239 ps in the routed top against the
+  258.7 ps derived in section 6.4, so the gaps between groups keep 18 to
+  25 ps above 200 ps at FF (run K3).
+- Sign-off's DRC finds 48 spacing markers inside the SRAM abstracts of each
+  partition (M4.S.2), between the kit's own pin and supply shapes.
