@@ -181,8 +181,10 @@ slack at SS.
 - The spread of group 0 is 93.8 ps at SS when the early and late derates are
   both counted, against 60 ps. Without them it is 46.4 ps.
 - The arrivals above are the flow's own estimate with the partition taken
-  from its report. Flat timing of the top with the routed partitions, and
-  sign-off, have not been run on R3.
+  from its report. Flat timing of the top with the routed partitions (run
+  F3) and the whole sign-off (runs C6 and C7) ran later on the R3 layout,
+  and are recorded in the run records of the final-layout checks and of
+  the whole sign-off.
 - The measurement session is a scratch script and is not part of the flow.
 - The antenna check of the ``final`` stage found nothing, but the kit has no
   antenna rules (layout flow, section 9.4), so it cannot find any. The
