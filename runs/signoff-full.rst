@@ -82,17 +82,25 @@ C6 and C7 passed ``lock``, ``size``, ``structure``, ``design``, ``equiv``,
   file, x = 370.28 um, of the same kind as the partition's: the register
   file's pin and its own supply bar are 24 nm apart in the abstract.
 
-Run C9 gave 1.355% (VDD) and 1.381% (VSS) of drop at the shift run's
-88.08 mW, against 1.8%, with the worst point in ``u_bank3`` and ``u_bank2``.
-Runs C6 and C7 ended with the session before they had judged every check.
-C6 left ``routing``, ``clocks``, ``sdc``, ``constrained``, ``exceptions``,
-``levels`` and ``record`` unjudged, and its IR item stopped on the old bump
-plan. C7 left ``exceptions``, ``sdc``, ``constrained`` and ``ir`` unjudged,
-so the top's IR drop at the workload's power is not known. These checks
-must run again on the same layout.
+IR drop fails at the workload's power. Run C7 gave 6.874% (VDD) and
+7.032% (VSS) at 429.3 mW against the top grid's 1.8%, worst inside
+``u_bank3`` and ``u_bank2``. Run C9 gave 1.355% and 1.381% at the shift
+run's 88.08 mW. Drop is linear in current, so the grid from the bumps to
+the partitions' M6 needs about four times less resistance to meet 1.8% at
+the workload.
+
+Run C6 passed ``routing``. Its ``sdc``, ``exceptions``, ``constrained`` and
+``clocks`` stopped when the shift-mode audit at SS had not finished after
+60 minutes, with the ``-through`` constraints. Run C7, with the constraints
+as committed, passed ``sdc``, ``exceptions`` and ``constrained``, so only
+``clocks`` stays unjudged at the top. ``levels`` failed because the
+partition's report of C5 says FAIL, on its record item, which was written
+in that run. ``record`` wrote the top's row to ``runs/signoff.csv``.
 
 4 Next
 ======
+
+The top's power grid must be strengthened for the workload's power.
 
 The slew and setup miss on ``pt_in[59]`` needs a repair of the electrical
 limits in the top's stage after detailed routing, next to its hold repair,

@@ -15,3 +15,17 @@ jdir_bank,setup_slack_ns,0.029764
 jdir_bank,synth_cells,63828
 jdir_bank,timed_endpoints,68499
 jdir_bank,wire_length_um,582550
+jdir_top,bench_lookups_per_kcycle,8000
+jdir_top,bench_rows_per_lookup,1.154
+jdir_top,bench_rows_written_per_kcycle,2049
+jdir_top,bench_subbanks,8
+jdir_top,cell_area_um2,11531
+jdir_top,core_area_um2,54269.8
+jdir_top,die_area_um2,176635
+jdir_top,hold_slack_ns,0.004173
+jdir_top,lookups_per_kcycle_per_subbank,1000
+jdir_top,period_ns,0.909
+jdir_top,power_mw,429.328
+jdir_top,setup_slack_ns,-0.003264
+jdir_top,synth_cells,64627
+jdir_top,wire_length_um,1.64784e+06
