@@ -1025,3 +1025,5 @@ The following faults and misses are known from runs and stay open.
   25 ps above 200 ps at FF (run K3).
 - Sign-off's DRC finds 48 spacing markers inside the SRAM abstracts of each
   partition (M4.S.2), between the kit's own pin and supply shapes.
+- The top's grid drops 7.03% at the workload's 429.3 mW against its 1.8%
+  share (run C7), and 1.38% at the shift run's power (run C9).
