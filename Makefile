@@ -195,9 +195,11 @@ $(B)/final.def $(B)/final.v &: $(B)/13_final.odb $(FLOW_DIR)/common/write_final.
 	  STAGE_SCRIPT=$(FLOW_DIR)/common/write_final.tcl \
 	  $(run_stage) > $(B)/logs/13_views.log 2>&1 || { tail -20 $(B)/logs/13_views.log; exit 1; }
 
-# The SRAMs have no layout in the platform, so they are drawn from their LEF.
+# The SRAMs and register files have no layout in the platform, so their cells
+# stay empty in the GDS.
 $(B)/final.gds: $(B)/final.def $(FLOW_DIR)/common/merge_gds.py
 	INPUT_DEF=$< OUTPUT_GDS=$@ LAYER_TECH=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  EMPTY_CELLS="fakeram_* fakeregfile_*" \
 	  CELL_GDS="$(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" \
 	  $(run_gds) > $(B)/logs/13_gds.log 2>&1 || { tail -20 $(B)/logs/13_gds.log; exit 1; }
 

@@ -2,6 +2,7 @@
 # merge_gds.py : final DEF to GDS with the cell layouts
 # ===========================================================================
 
+import fnmatch
 import os
 import sys
 
@@ -23,23 +24,20 @@ options.lefdef_config = lefdef
 layout = db.Layout()
 layout.read(os.environ["INPUT_DEF"], options)
 
-# The platform has no layout of the SRAMs, so each is drawn from its LEF
-# (outline, pins and labels) in place of the empty cell.
-abstract_options = technology.load_layout_options
-abstract_lefdef = abstract_options.lefdef_config
-abstract_lefdef.lef_files = [os.environ["TECH_LEF"]]
-abstract_options.lefdef_config = abstract_lefdef
+# The platform has no layout of the SRAMs and register files. Their cells stay
+# empty, as in the stock flow, so that sign-off takes them as black boxes,
+# judged at their pins against the database. Drawing them from their LEF put
+# the abstracts' own pin and supply shapes into the GDS, 24 nm apart, which
+# breaks M4.S.2 inside every such cell.
+empty_patterns = os.environ.get("EMPTY_CELLS", "").split()
 
-for path in os.environ["MACRO_LEFS"].split():
-    abstract = db.Layout()
-    abstract.read(path, abstract_options)
-    for source in abstract.each_cell():
-        target = layout.cell(source.name)
-        if target is not None and target.is_empty():
-            target.copy_tree(source)
+
+def may_stay_empty(name):
+    return any(fnmatch.fnmatchcase(name, pattern) for pattern in empty_patterns)
+
 
 # A macro that is a level of this design takes that level's own GDS, which
-# holds its cells, wires and SRAM abstracts, in place of its LEF outline.
+# holds its cells and wires, in place of its LEF outline.
 merge_options = db.LoadLayoutOptions()
 merge_options.cell_conflict_resolution = db.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in os.environ.get("MACRO_GDS", "").split():
@@ -53,11 +51,15 @@ for path in os.environ.get("MACRO_GDS", "").split():
 # Every placed cell must now have a layout
 missing = []
 for cell in layout.each_cell():
-    if cell.is_empty() and cell.parent_cells() > 0:
+    if cell.is_empty() and cell.parent_cells() > 0 and not may_stay_empty(cell.name):
         missing.append(cell.name)
 if missing:
     sys.stderr.write("merge_gds: no layout for %d cells, first %s\n" % (len(missing), ", ".join(missing[:5])))
     sys.exit(1)
+
+empty = sorted(cell.name for cell in layout.each_cell()
+               if cell.is_empty() and cell.parent_cells() > 0)
+print("merge_gds: %d cells left empty as black boxes: %s" % (len(empty), " ".join(empty)))
 
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
