@@ -4,11 +4,16 @@
 
 source $::env(FLOW_DIR)/common/drt.tcl
 
-# ---------------------------------------------------------------- hold ECO
-# The scan inputs into the lockup latches meet hold at global route and can
-# miss it by a few ps on the extracted wires. Those ends are repaired on the
-# routed database, and only the nets of cells that were added, resized or
-# moved are routed again.
+# ---------------------------------------------------------------- ECO
+# Two kinds of miss appear only on the extracted wires. The scan inputs into
+# the lockup latches meet hold at global route and can miss it by a few ps.
+# A weak hold buffer that drives a long routed wire can break the slew limit
+# of 320 ps at SS, and the slow edge then costs setup too (a HB1xp67 on
+# pt_in[59] drove 15.7 fF with 363 ps of slew in sign-off's extraction). The
+# ECO repairs slew and capacitance with a margin (ECO_SLEW_MARGIN percent),
+# since the router's extraction reads slews lower than sign-off's, and hold
+# where it misses. Only the nets of cells that were added, resized or moved
+# are routed again.
 proc worst_hold {} {
   set worst 0.0
   foreach scene {ss ff} {
@@ -17,39 +22,60 @@ proc worst_hold {} {
   return $worst
 }
 
+proc cell_state {block} {
+  set state [dict create]
+  foreach inst [$block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+set slew_margin 15
+if {[info exists ::env(ECO_SLEW_MARGIN)]} {
+  set slew_margin $::env(ECO_SLEW_MARGIN)
+}
+
 set block [ord::get_db_block]
-if {[worst_hold] < 0} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  }
+set before [cell_state $block]
+set hold_before [worst_hold]
+puts [format "drt: before the ECO, worst hold %.1f ps, %d slew misses at the limit" \
+        $hold_before [sta::max_slew_violation_count]]
 
-  global_route -start_incremental
+global_route -start_incremental
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {$hold_before < 0} {
   repair_timing -hold -hold_margin 2
-  detailed_placement
-  global_route -end_incremental
+}
+detailed_placement
+global_route -end_incremental
 
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set touched [$net getName] $net
-      }
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
     }
   }
+}
+set ::route_figures(eco_cells) $changed
+set ::route_figures(eco_nets) [dict size $touched]
+
+if {[dict size $touched] > 0} {
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "drt: hold ECO routes [dict size $touched] nets again"
+  puts "drt: the ECO changed $changed cells and routes [dict size $touched] nets again"
 
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/$::env(STAGE_NUMBER)_drc.rpt \
@@ -57,8 +83,9 @@ if {[worst_hold] < 0} {
     -droute_time_limit 5400 \
     -verbose 1
   set ::route_figures(drc_violations) [drt::detailed_route_num_drvs]
-  set ::route_figures(eco_nets) [dict size $touched]
 
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   source $::env(FLOW_DIR)/common/route_report.tcl
 }
+puts [format "drt: after the ECO, worst hold %.1f ps, %d slew misses at the limit" \
+        [worst_hold] [sta::max_slew_violation_count]]
