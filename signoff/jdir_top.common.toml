@@ -5,6 +5,11 @@
 include = ["signoff/jdir_top.limits.toml", "signoff/jdir_top.power.toml"]
 design  = "design.json"
 
+# The top's timing audits run single-threaded over 85,000 cells and four
+# partition views; the shift-mode audit of the clocks had not ended within
+# the default time-out (run C6), so every tool gets three times as long.
+patience = 3
+
 # The partition's views, one Liberty file a corner
 [vars]
 bank_views = "build/jdir_bank"
