@@ -6,7 +6,7 @@
 
 .PHONY: check-final check-final-shares check-final-floorplan \
         check-equiv check-equiv-selftest equiv-run equiv-stages \
-        check-flat-timing check-flat-timing-selftest flat-timing-run
+        check-flat-timing check-flat-timing-selftest flat-timing-run flat-reference-run
 
 # $(1) folder, $(2) files, $(3) name of the check. A file that changes while
 # it is copied belongs to a build under way, so the check stops.
@@ -150,6 +150,8 @@ FLAT_TOP     ?= $(if $(wildcard $(TOP_BUILD)/13_final.odb),$(if $(wildcard $(TOP
 SRAM_LIBS    := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeram_256x64.lib $(LIB_DIR)/fakeregfile_128x64.lib
 FLAT_LIBS_ss := $(CELL_LIBS) $(SRAM_LIBS)
 FLAT_LIBS_ff := $(subst _SS_,_FF_,$(CELL_LIBS)) $(SRAM_LIBS)
+FLAT_BANK_LIB_ss := $(FLAT_DIR)/jdir_bank/jdir_bank.lib
+FLAT_BANK_LIB_ff := $(FLAT_DIR)/jdir_bank/jdir_bank_FF.lib
 
 # Slack limits in ps. The placed top is held to its placement target, and
 # its hold is not judged, because hold is repaired after the clock tree.
@@ -176,20 +178,33 @@ define flat_parasitics
 	  || { tail -20 $(2).log; echo "FLAT TIMING FAIL: no parasitics from $(1)"; exit 1; }
 endef
 
+# The port budgets of the routed top count from the reference pins that the
+# top takes alone, with the partition's Liberty view, in the same mode and
+# corner. $(1) mode, $(2) corner, $(3) folder, $(4) top netlist, $(5) top SPEF
+define flat_reference
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" BANK_LIB=$(FLAT_BANK_LIB_$(2)) \
+	  SDC_FILE=$(ROOT)/constraints/jdir_top/$(1).sdc TOP_NETLIST=$(4) TOP_SPEF=$(5) \
+	  REFERENCE_FILE=$(3)/reference_$(1)_$(2).txt \
+	  $(run_check_script) $(ROOT)/tests/flat_timing/top_reference.tcl > $(3)/reference_$(1)_$(2).log 2>&1; \
+	  session=$$?; grep -h "^FLAT TIMING FAIL" $(3)/reference_$(1)_$(2).log | tee -a $(3)/summary.txt; \
+	  test $$session -eq 0 && test -s $(3)/reference_$(1)_$(2).txt
+endef
+
 # $(1) mode, $(2) corner, $(3) folder, then the top's and the partition's
-# netlist and SPEF
+# netlist and SPEF, $(8) the reference pins (routed top only)
 define flat_session
 	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(FLAT_LIBS_$(2))" FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	  FLAT_SETUP_LIMIT=$(FLAT_SETUP_LIMIT) FLAT_HOLD_LIMIT=$(FLAT_HOLD_LIMIT) \
 	  FLAT_REPORT=$(3)/$(1)_$(2).rpt SDC_FILE=$(ROOT)/constraints/jdir_top/$(1).sdc \
-	  TOP_NETLIST=$(4) TOP_SPEF=$(5) BANK_NETLIST=$(6) BANK_SPEF=$(7) \
+	  TOP_NETLIST=$(4) TOP_SPEF=$(5) BANK_NETLIST=$(6) BANK_SPEF=$(7) FLAT_REFERENCE=$(8) \
 	  $(run_check_script) $(ROOT)/tests/flat_timing/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1; \
 	  session=$$?; grep -h "^FLAT TIMING FAIL\|^flat " $(3)/$(1)_$(2).log | tee -a $(3)/summary.txt; \
 	  test $$session -eq 0 && grep -q "^flat " $(3)/$(1)_$(2).log
 endef
 
 check-flat-timing: $(if $(filter placed,$(FLAT_TOP)),$(CHECKS_DIR)/jdir_top/stitched.v)
-	$(call copy_together,$(FLAT_DIR)/jdir_bank,build/jdir_bank/13_final.odb build/jdir_bank/final.v,FLAT TIMING)
+	$(call copy_together,$(FLAT_DIR)/jdir_bank,build/jdir_bank/13_final.odb build/jdir_bank/final.v \
+	  build/jdir_bank/jdir_bank.lib build/jdir_bank/jdir_bank_FF.lib,FLAT TIMING)
 	$(if $(filter routed,$(FLAT_TOP)),$(call copy_together,$(FLAT_DIR)/jdir_top,$(TOP_BUILD)/13_final.odb $(TOP_BUILD)/final.v,FLAT TIMING))
 	@mkdir -p $(FLAT_DIR)/jdir_top
 	$(call flat_parasitics,$(FLAT_DIR)/jdir_bank/13_final.odb,$(FLAT_DIR)/jdir_bank/jdir_bank.spef,extracted)
@@ -198,8 +213,10 @@ check-flat-timing: $(if $(filter placed,$(FLAT_TOP)),$(CHECKS_DIR)/jdir_top/stit
 	  "top parasitics $(FLAT_TOP_SPEF)" "clocks $(FLAT_CLOCKS)" > $(FLAT_DIR)/inputs.txt
 	@{ cat $(FLAT_DIR)/inputs.txt; echo "setup limit $(FLAT_SETUP_LIMIT) ps"; \
 	   echo "hold limit $(if $(FLAT_HOLD_LIMIT),$(FLAT_HOLD_LIMIT) ps,not judged)"; } > $(FLAT_DIR)/summary.txt
+	@rm -f $(FLAT_DIR)/*.log $(FLAT_DIR)/*.rpt $(FLAT_DIR)/reference_*.txt
 	@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),\
-	  { $(call flat_session,$(mode),$(corner),$(FLAT_DIR),$(FLAT_TOP_NETLIST),$(FLAT_DIR)/jdir_top/jdir_top.spef,$(FLAT_DIR)/jdir_bank/final.v,$(FLAT_DIR)/jdir_bank/jdir_bank.spef) \
+	  { $(if $(filter routed,$(FLAT_TOP)),( $(call flat_reference,$(mode),$(corner),$(FLAT_DIR),$(FLAT_TOP_NETLIST),$(FLAT_DIR)/jdir_top/jdir_top.spef) ) &&) \
+	    ( $(call flat_session,$(mode),$(corner),$(FLAT_DIR),$(FLAT_TOP_NETLIST),$(FLAT_DIR)/jdir_top/jdir_top.spef,$(FLAT_DIR)/jdir_bank/final.v,$(FLAT_DIR)/jdir_bank/jdir_bank.spef,$(if $(filter routed,$(FLAT_TOP)),$(FLAT_DIR)/reference_$(mode)_$(corner).txt)) ) \
 	    || { echo "FLAT TIMING FAIL: $(mode) at $(corner), see $(FLAT_DIR)/$(mode)_$(corner).log"; status=1; }; };)) \
 	  if test $$status -eq 0; then verdict="FLAT TIMING PASS"; else verdict="FLAT TIMING FAIL"; fi; \
 	  echo "$$verdict: $(FLAT_DIR)/summary.txt" | tee -a $(FLAT_DIR)/summary.txt; test $$status -eq 0
@@ -207,7 +224,12 @@ check-flat-timing: $(if $(filter placed,$(FLAT_TOP)),$(CHECKS_DIR)/jdir_top/stit
 # One session on given files, for the self-test
 flat-timing-run:
 	@mkdir -p $(FLAT_OUT)
-	$(call flat_session,$(FLAT_RUN_MODE),$(FLAT_RUN_CORNER),$(FLAT_OUT),$(FLAT_RUN_TOP_NETLIST),$(FLAT_RUN_TOP_SPEF),$(FLAT_RUN_BANK_NETLIST),$(FLAT_RUN_BANK_SPEF))
+	$(call flat_session,$(FLAT_RUN_MODE),$(FLAT_RUN_CORNER),$(FLAT_OUT),$(FLAT_RUN_TOP_NETLIST),$(FLAT_RUN_TOP_SPEF),$(FLAT_RUN_BANK_NETLIST),$(FLAT_RUN_BANK_SPEF),$(FLAT_RUN_REFERENCE))
+
+# One reference session on given files, for the self-test
+flat-reference-run:
+	@mkdir -p $(FLAT_OUT)
+	$(call flat_reference,$(FLAT_RUN_MODE),$(FLAT_RUN_CORNER),$(FLAT_OUT),$(FLAT_RUN_TOP_NETLIST),$(FLAT_RUN_TOP_SPEF))
 
 check-flat-timing-selftest:
 	FLAT_DIR=$(FLAT_DIR) bash tests/flat_timing/selftest.sh

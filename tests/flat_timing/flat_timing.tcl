@@ -95,31 +95,106 @@ if {$::env(FLAT_CLOCKS) eq "propagated"} {
 # hierarchical and cannot end a path, so the timer would drop the exception.
 # Such an exception is given with -through instead, which removes the same
 # paths.
-rename set_false_path set_false_path_of_sdc
-proc set_false_path {args} {
-  set index [lsearch -exact $args -to]
+proc flat_false_path {arguments} {
+  set index [lsearch -exact $arguments -to]
   if {$index >= 0} {
     set hierarchical 0
-    foreach object [lindex $args [expr {$index + 1}]] {
+    foreach object [lindex $arguments [expr {$index + 1}]] {
       if {![catch {get_property $object is_hierarchical} value] && $value} {
         set hierarchical 1
       }
     }
     if {$hierarchical} {
-      lset args $index -through
+      lset arguments $index -through
       incr ::through_exceptions
     }
   }
-  set_false_path_of_sdc {*}$args
+  return $arguments
 }
 set through_exceptions 0
+
+# ---------------------------------------------------------------- port references
+# The port budgets count from the register nearest the mean clock arrival.
+# Flat, the partitions' registers join that mean and the reference moves,
+# so the budgets would no longer be those that the top is signed off to.
+# Each delay with a reference pin therefore takes the pin that the top alone
+# takes, with each partition a block behind its Liberty view
+# (top_reference.tcl, same mode and corner). The swap is made here and not
+# in the SDC, because every stage of the top is keyed on the SDC.
+set references {}
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  if {![info exists ::env(FLAT_REFERENCE)] || ![file readable $::env(FLAT_REFERENCE)]} {
+    fail "FLAT_REFERENCE is not set or not readable, and propagated clocks need it"
+  }
+  set input [open $::env(FLAT_REFERENCE)]
+  foreach line [split [read $input] "\n"] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    if {![regexp {^reference (\S+) (\S+)$} $line -> clock name]} {
+      fail "cannot read the line '$line' of $::env(FLAT_REFERENCE)"
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      fail "reference pin $name of $clock not found in the flat netlist"
+    }
+    dict set references $clock $pin
+  }
+  close $input
+  if {[dict size $references] == 0} {
+    fail "$::env(FLAT_REFERENCE) names no reference pin"
+  }
+}
+set reference_swaps 0
+set moved_references {}
+
+proc flat_port_delay {command arguments} {
+  set index [lsearch -exact $arguments -reference_pin]
+  if {$index < 0} {
+    return $arguments
+  }
+  set clock_index [lsearch -exact $arguments -clock]
+  if {$clock_index < 0} {
+    error "$command has a reference pin and no clock"
+  }
+  set clock [get_name [get_clocks [lindex $arguments [expr {$clock_index + 1}]]]]
+  if {![dict exists $::references $clock]} {
+    error "no reference pin of the top alone for $clock"
+  }
+  set flat_pin [get_full_name [lindex $arguments [expr {$index + 1}]]]
+  dict set ::moved_references $clock $flat_pin
+  lset arguments [expr {$index + 1}] [dict get $::references $clock]
+  incr ::reference_swaps
+  return $arguments
+}
+
+foreach command {set_false_path set_input_delay set_output_delay} {
+  rename $command ${command}_of_sdc
+}
+proc set_false_path {args} {
+  set_false_path_of_sdc {*}[flat_false_path $args]
+}
+proc set_input_delay {args} {
+  set_input_delay_of_sdc {*}[flat_port_delay set_input_delay $args]
+}
+proc set_output_delay {args} {
+  set_output_delay_of_sdc {*}[flat_port_delay set_output_delay $args]
+}
 set sdc_status [catch {read_sdc $::env(SDC_FILE)} message]
-rename set_false_path {}
-rename set_false_path_of_sdc set_false_path
+foreach command {set_false_path set_input_delay set_output_delay} {
+  rename $command {}
+  rename ${command}_of_sdc $command
+}
 if {$sdc_status} {
   fail "cannot read $::env(SDC_FILE): $message"
 }
 puts "flat exceptions moved from -to to -through: $through_exceptions"
+if {$::env(FLAT_CLOCKS) eq "propagated" && $reference_swaps == 0} {
+  fail "no port delay of $::env(SDC_FILE) has a reference pin to replace"
+}
+dict for {clock flat_pin} $moved_references {
+  puts "flat reference $mode $corner $clock [get_full_name [dict get $references $clock]] (flat mean: $flat_pin)"
+}
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
