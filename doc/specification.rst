@@ -1015,11 +1015,6 @@ The following faults and misses are known from runs and stay open.
   flips. They are argued, not proved, unreachable.
 - Global routing of the top ends with 528 tracks of overflow, one or two a
   gcell around the center of the spine (run R3). Detailed routing is clean.
-- Flat timing of the top with the four routed partitions misses setup at SS
-  by 35.2 ps on ``pt_out[572]`` and hold at FF by 2.2 ps from ``scan_in``
-  into the lockup latches, in func and capture (run F3). The first comes
-  from the port budget, which counts from the mean clock arrival over every
-  register when the partitions are flat.
 - The stagger step at FF is about 239 ps in the routed top against the
   258.7 ps derived in section 6.4, so the gaps between groups keep 18 to
   25 ps above 200 ps at FF (run K3).

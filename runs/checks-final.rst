@@ -208,7 +208,77 @@ figures above. Func and capture stay as in F2.
 It sees a session fail on a missing top SPEF, a missing partition netlist, a
 cell without Liberty, a partition SPEF cut in half, a partition SPEF without
 one net, a setup or hold limit above the slack, and a partition module that
-is renamed, and it sees the figures written before a limit fails.
+is renamed, and it sees the figures written before a limit fails. Since run
+F5 it also sees a session fail on a missing reference file, on a reference
+pin that the flat netlist lacks and on a reference file without ``clk``, and
+the reference session fail on a partition view without its macro flag
+(section 2.4).
+
+2.4 Port budget references (runs F4 and F5)
+-------------------------------------------
+
+The port budgets of the top count from ``at_mean_arrival``, the register
+whose clock arrival is nearest the mean over every register of the clock.
+In the top's own timing and in sign-off each partition is a block behind
+its Liberty view, so the mean covers the top's registers alone. Flat, the
+partitions' registers join it, and the reference moves into a partition.
+Run F4 is the check of commit 268d8b8 on the layouts rebuilt on main at
+commit 6728512, and it repeats both misses of F3 on other bits. The
+reference pins of ``clk`` are given in the following table (arrival early
+and late after the clock edge, in ps). ``tck`` and the shift-mode
+``shift_g0`` keep the same pin both ways.
+
+======  ===================================================================  ==============  =====
+Corner  Reference pin                                                        Arrival         Mean
+======  ===================================================================  ==============  =====
+SS      flat: ``u_bank2/g_subbank[1].u_subbank.u_request_queue.ring[240]``   412.9 : 477.9   445.4
+SS      top alone: ``u_outstanding_table.g_half[0].u_done.storage[1][27]``   436.4 : 507.7   472.1
+FF      flat: ``u_bank0/g_subbank[1].u_subbank.u_pipe.w_region_word[61]``    245.3 : 282.2   263.7
+FF      top alone: ``u_request_crossbar.req_data[385]``                      252.3 : 290.8   271.5
+======  ===================================================================  ==============  =====
+
+Both misses follow from the moved pin. On ``pt_out[819]`` at SS the data
+arrives at 908.4 ps in both cases. Flat, the output is required at 848.9 ps,
+from the partition's register with 8.5 ps of reconvergence credit, since
+that register shares only the port buffer with the launching flop. The top
+alone requires it at 916.6 ps, with 52.8 ps of credit through the group 0
+tree, and the path meets setup by 8.2 ps. On ``scan_in[24]`` into
+``g_lockup[8]`` at SS the input launches 23.5 ps later from the top's pin
+and hold goes from -0.8 ps to +22.7 ps. At FF ``scan_in[27]`` into
+``g_lockup[11]`` goes from -2.1 ps to +5.0 ps in the same way.
+
+The constraints are not changed, because every stage of the top is keyed on
+them. A session of the top alone (``tests/flat_timing/top_reference.tcl``)
+links the top's netlist with the partition's Liberty view of the corner,
+reads the top's SPEF and the mode's constraints, and notes the reference
+pin of every port delay. The flat session then reads the constraints with
+that pin in each delay that has one, prints both pins, and fails when a
+pin is not found, a clock has no noted pin, or no delay is replaced. Run
+F5 is the check of commit 4fc7fff on the same layouts. Its figures and
+those of F4 are given in the following table, in ps.
+
+=====  =======  ======  =========  =========  =========  =========
+Run    Mode     Corner  Setup WNS  Setup TNS  Hold WNS   Hold TNS
+=====  =======  ======  =========  =========  =========  =========
+F4     func     SS      -59.5      -579.2     -0.8       -0.8
+F4     func     FF      0.0        0          -2.1       -3.2
+F4     shift    SS      +113.5     0          +20.7      0
+F4     shift    FF      +225.0     0          +3.1       0
+F4     capture  SS      -59.5      -579.2     -0.8       -0.8
+F4     capture  FF      0.0        0          -2.1       -3.2
+F5     func     SS      0.0        0          +22.7      0
+F5     func     FF      0.0        0          +5.0       0
+F5     shift    SS      +113.5     0          +20.7      0
+F5     shift    FF      +225.0     0          +3.1       0
+F5     capture  SS      0.0        0          +22.7      0
+F5     capture  FF      0.0        0          +5.0       0
+=====  =======  ======  =========  =========  =========  =========
+
+The setup WNS of 0.0 in F5 is the borrowing lock-up latch of section 2.2.
+The reference session runs the same timer as the flat session, not
+sign-off's own, so the pin it notes has not been compared with the one that
+sign-off takes. The check now takes 2 minutes 47 seconds, against 2 minutes
+15 seconds for F4 on the same machine.
 
 3 Final-layout checks (runs K1 and K2)
 ======================================
@@ -259,11 +329,12 @@ Command                                         Time
 5 Misses and open items
 =======================
 
-- Flat timing fails. The placed top misses its setup limit in ``func`` and
-  ``capture`` at SS (-73.2 ps against -45 ps, F1). The routed top misses
-  setup at SS by 35.2 ps on ``pt_out``, hold by 0.8 ps (SS) and 2.2 ps (FF)
-  on ``scan_in`` into the lock-up latches (F2, F3). The shift hold miss of
-  F2 (1,889 ps at SS) is gone in F3.
+- Flat timing of the placed top misses its setup limit in ``func`` and
+  ``capture`` at SS (-73.2 ps against -45 ps, F1). The routed top passes
+  since its port budgets count from the top's own reference pins (F5). Its
+  misses on ``pt_out`` and ``scan_in`` in F2 to F4 came from the reference
+  moving into a partition, and the shift hold miss of F2 (1,889 ps at SS)
+  is gone since F3.
 - At the top the scan flops' ``SE`` pins are tied in the checked copy, so
   equivalence says nothing about the scan enable's wiring.
 - The equivalence self-test finds a changed gate near an output. A change
