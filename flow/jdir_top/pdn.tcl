@@ -39,12 +39,40 @@ set first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 # a first estimate, and M5 carries few signal wires in the spine.
 set strap_pitch 10.8
 
-# The M9 pairs repeat five times in a bump pitch and sit a quarter of their
-# pitch either side of each bump's center, so every pad covers two straps of
-# its own net, whichever net it carries.
-set top_pitch  [expr {$bump_pitch / 5}]
+# M8 and M9 carry only supply, and their sheet resistance (0.4 ohm a square)
+# sets most of the drop from a bump to the partitions. Each takes its widest
+# strap, 2.0 um, eight times in a bump pitch (6.25 um), which leaves 1.125 um
+# between the nets against the 1.0 um that wide metal needs. The M9 pairs
+# sit a quarter of their pitch either side of each bump's center, so every
+# pad covers two or three straps of its own net, whichever net it carries.
+set top_pitch  [expr {$bump_pitch / 8}]
+set top_width  2.000
 set core_x     [ord::dbu_to_microns [$core xMin]]
 set top_offset [expr {fmod($first_x - $top_pitch / 4 - $core_x + $top_pitch, $top_pitch)}]
+
+# A partition is a block at this level, and its current enters the grid at
+# the middle of each of its M6 supply pins, which span its width. The M7
+# pairs therefore repeat 24 times between the two partition columns' center
+# lines, and a VDD and a VSS strap stand either side of each center line, so
+# every pin's middle has a via stack next to it. With the pairs 10.8 um
+# apart, that current ran up to 6.6 um along the 0.288 um pins first, and the
+# drop reached 6.87% (run C10).
+set bank_centers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "jdir_bank"} {
+    set box [$inst getBBox]
+    lappend bank_centers [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+set bank_centers [lsort -unique -real $bank_centers]
+if {[llength $bank_centers] != 2} {
+  error "pdn: the partitions stand in [llength $bank_centers] columns, not 2"
+}
+lassign $bank_centers west_center east_center
+set m7_width   0.544
+set m7_spacing 0.096
+set m7_pitch   [expr {($east_center - $west_center) / 24}]
+set m7_offset  [expr {fmod($west_center - ($m7_width + $m7_spacing) / 2 - $core_x, $m7_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 
@@ -52,9 +80,9 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -pitch [expr {$strap_pitch / 2}] -offset 2.7
 add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch -offset 2.7
-add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch $strap_pitch -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.600 -pitch $top_pitch -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.600 -pitch $top_pitch -offset $top_offset
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid core -layer M8 -width $top_width -pitch $top_pitch -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $top_pitch -offset $top_offset
 
 # The default via arrays of V6 and V8 break the deck's cut spacing, so both
 # get a wider cut pitch.
@@ -72,12 +100,17 @@ define_pdn_grid -name partition -macro -cells jdir_bank -halo {1.08 1.08 1.08 1.
 add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 
 # ---------------------------------------------------------------- regfiles
-# The regfiles' M4 rails are reached by M5 straps over each macro, which the
-# core grid's M6 then crosses.
+# The regfiles' M4 rails are reached by M5 straps at 0.96 um over each macro,
+# and M6 straps at 2.7 um join those to the M7 pair above the macro's middle,
+# which the partition columns' center lines put there. With the core grid's
+# M6 at 10.8 um and no M7 over the macro, a register file's 6 mW dropped
+# 3.8% (run C10).
 define_pdn_grid -name regfile -macro -cells fakeregfile_128x64 -halo {1.08 1.08 1.08 1.08}
-add_pdn_stripe  -grid regfile -layer M5 -width 0.120 -pitch 1.92 -offset 0.5
+add_pdn_stripe  -grid regfile -layer M5 -width 0.120 -pitch 0.96 -offset 0.5
+add_pdn_stripe  -grid regfile -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.5
 add_pdn_connect -grid regfile -layers {M4 M5}
 add_pdn_connect -grid regfile -layers {M5 M6}
+add_pdn_connect -grid regfile -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 
