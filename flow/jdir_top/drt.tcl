@@ -41,9 +41,15 @@ set hold_before [worst_hold]
 puts [format "drt: before the ECO, worst hold %.1f ps, %d slew misses at the limit" \
         $hold_before [sta::max_slew_violation_count]]
 
+# Hold repair comes first, because its buffers can break slew themselves: in
+# the first ECO a HB1xp67 that it put 90 um from its flop drove the wire
+# with 342 ps of slew. Slew repair then sees the hold buffers too.
 global_route -start_incremental
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 if {$hold_before < 0} {
+  repair_timing -hold -hold_margin 2
+}
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+if {[worst_hold] < 0} {
   repair_timing -hold -hold_margin 2
 }
 detailed_placement
