@@ -46,8 +46,8 @@ K1      8cb6a8e     jdir_bank  final checks       --        --           --     
 K2      8cb6a8e     jdir_top   final checks       --        --           --         --        --     --              hold buffers 2.06%, channels 4.32 um, chains 990-991
 K3      dec7d04     both       clock check        --        --           +513.7     --        --     --              R3 layout: skew 68.3 ps SS all clk, stagger >= 218.0 ps FF, head latch +513.7 ps
 F3      dec7d04     jdir_top   flat timing        -35.2     -0.52        -2.2 (FF)  --        --     --              R3 layout, -to on partition pins read as -through: shift passes, func/capture miss
-F4      268d8b8     jdir_top   flat timing        -59.5     -0.58        -2.1 (FF)  --        --     --              layouts rebuilt at 6728512, budgets from the flat mean: func/capture miss
-F5      4fc7fff     jdir_top   flat timing        0.0       0            +5.0 (FF)  --        --     --              same layouts, budgets from the top's own reference pins: passes
+F4      268d8b8     jdir_top   flat timing        -59.5     -0.58        -2.1 (FF)  --        --     --              layouts rebuilt at 187b1a9, budgets from the flat mean: func/capture miss
+F5      c98bc4d     jdir_top   flat timing        0.0       0            +5.0 (FF)  --        --     --              same layouts, budgets from the top's own reference pins: passes
 C5      65c396d     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        48     --              passes but drc (SRAM abstracts), IR 0.265%, ``signoff-full.rst``
 C6      dec7d04     jdir_top   whole sign-off     -3.3      --           --         --        268    --              slack, slew on pt_in[59]; drc in the regfile abstract
 C7      bbe8c20     jdir_top   sign-off, part     --        --           --         --        --     --              gatesim, rebuilt, exceptions, IR at the workload

@@ -223,7 +223,7 @@ In the top's own timing and in sign-off each partition is a block behind
 its Liberty view, so the mean covers the top's registers alone. Flat, the
 partitions' registers join it, and the reference moves into a partition.
 Run F4 is the check of commit 268d8b8 on the layouts rebuilt on main at
-commit 6728512, and it repeats both misses of F3 on other bits. The
+commit 187b1a9, and it repeats both misses of F3 on other bits. The
 reference pins of ``clk`` are given in the following table (arrival early
 and late after the clock edge, in ps). ``tck`` and the shift-mode
 ``shift_g0`` keep the same pin both ways.
@@ -254,7 +254,7 @@ reads the top's SPEF and the mode's constraints, and notes the reference
 pin of every port delay. The flat session then reads the constraints with
 that pin in each delay that has one, prints both pins, and fails when a
 pin is not found, a clock has no noted pin, or no delay is replaced. Run
-F5 is the check of commit 4fc7fff on the same layouts. Its figures and
+F5 is the check of commit c98bc4d on the same layouts. Its figures and
 those of F4 are given in the following table, in ps.
 
 =====  =======  ======  =========  =========  =========  =========
