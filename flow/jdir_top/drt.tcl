@@ -5,7 +5,9 @@
 source $::env(FLOW_DIR)/common/drt.tcl
 
 # ---------------------------------------------------------------- ECO
-# Two kinds of miss appear only on the extracted wires. The scan inputs into
+# Three kinds of miss appear only on the extracted wires. Setup on the long
+# paths from the partitions' outputs to the transmit ports can lose a few ps
+# against global route (-13.2 ps at SS after the grid of M7 pairs). The scan inputs into
 # the lockup latches meet hold at global route and can miss it by a few ps.
 # A weak hold buffer that drives a long routed wire can break the slew limit
 # of 320 ps at SS, and the slow edge then costs setup too (a HB1xp67 on
@@ -17,7 +19,15 @@ source $::env(FLOW_DIR)/common/drt.tcl
 proc worst_hold {} {
   set worst 0.0
   foreach scene {ss ff} {
-    set worst [expr {min($worst, [sta::worst_slack_scene [sta::find_scene $scene] min])}]
+    set worst [expr {min($worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $scene] min])}]
+  }
+  return $worst
+}
+
+proc worst_setup {} {
+  set worst 0.0
+  foreach scene {ss ff} {
+    set worst [expr {min($worst, 1e12 * [sta::worst_slack_scene [sta::find_scene $scene] max])}]
   }
   return $worst
 }
@@ -38,8 +48,8 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
 set block [ord::get_db_block]
 set before [cell_state $block]
 set hold_before [worst_hold]
-puts [format "drt: before the ECO, worst hold %.1f ps, %d slew misses at the limit" \
-        $hold_before [sta::max_slew_violation_count]]
+puts [format "drt: before the ECO, worst setup %.1f ps, worst hold %.1f ps, %d slew misses at the limit" \
+        [worst_setup] $hold_before [sta::max_slew_violation_count]]
 
 # Hold repair comes first, because its buffers can break slew themselves: in
 # the first ECO a HB1xp67 that it put 90 um from its flop drove the wire
@@ -47,6 +57,9 @@ puts [format "drt: before the ECO, worst hold %.1f ps, %d slew misses at the lim
 global_route -start_incremental
 if {$hold_before < 0} {
   repair_timing -hold -hold_margin 2
+}
+if {[worst_setup] < 0} {
+  repair_timing -setup -setup_margin 2
 }
 repair_design -slew_margin $slew_margin -cap_margin $slew_margin
 if {[worst_hold] < 0} {
@@ -93,5 +106,5 @@ if {[dict size $touched] > 0} {
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
   source $::env(FLOW_DIR)/common/route_report.tcl
 }
-puts [format "drt: after the ECO, worst hold %.1f ps, %d slew misses at the limit" \
-        [worst_hold] [sta::max_slew_violation_count]]
+puts [format "drt: after the ECO, worst setup %.1f ps, worst hold %.1f ps, %d slew misses at the limit" \
+        [worst_setup] [worst_hold] [sta::max_slew_violation_count]]
