@@ -45,56 +45,77 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   set slew_margin $::env(ECO_SLEW_MARGIN)
 }
 
+# Routing the touched nets again changes their parasitics, so the ECO runs
+# up to ECO_ROUNDS rounds, until setup, hold and slew are met on the
+# extracted wires. In the first layout of the M7 pairs one round left setup
+# at -1.1 ps.
+set rounds 2
+if {[info exists ::env(ECO_ROUNDS)]} {
+  set rounds $::env(ECO_ROUNDS)
+}
+
 set block [ord::get_db_block]
-set before [cell_state $block]
-set hold_before [worst_hold]
-puts [format "drt: before the ECO, worst setup %.1f ps, worst hold %.1f ps, %d slew misses at the limit" \
-        [worst_setup] $hold_before [sta::max_slew_violation_count]]
-
-# Hold repair comes first, because its buffers can break slew themselves: in
-# the first ECO a HB1xp67 that it put 90 um from its flop drove the wire
-# with 342 ps of slew. Slew repair then sees the hold buffers too.
-global_route -start_incremental
-if {$hold_before < 0} {
-  repair_timing -hold -hold_margin 2
-}
-if {[worst_setup] < 0} {
-  repair_timing -setup -setup_margin 2
-}
-repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-if {[worst_hold] < 0} {
-  repair_timing -hold -hold_margin 2
-}
-detailed_placement
-global_route -end_incremental
-
-set touched {}
-set changed 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+set ::route_figures(eco_cells) 0
+set ::route_figures(eco_nets) 0
+set ::route_figures(eco_rounds) 0
+for {set round 1} {$round <= $rounds} {incr round} {
+  set setup_before [worst_setup]
+  set hold_before [worst_hold]
+  set slew_before [sta::max_slew_violation_count]
+  puts [format "drt: before ECO round %d, worst setup %.1f ps, worst hold %.1f ps, %d slew misses at the limit" \
+          $round $setup_before $hold_before $slew_before]
+  if {$round > 1 && $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
+    break
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
+  set before [cell_state $block]
+
+  # Hold repair comes first, because its buffers can break slew themselves:
+  # in the first ECO a HB1xp67 that it put 90 um from its flop drove the
+  # wire with 342 ps of slew. Slew repair then sees the hold buffers too.
+  global_route -start_incremental
+  if {$hold_before < 0} {
+    repair_timing -hold -hold_margin 2
+  }
+  if {[worst_setup] < 0} {
+    repair_timing -setup -setup_margin 2
+  }
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  if {[worst_hold] < 0} {
+    repair_timing -hold -hold_margin 2
+  }
+  detailed_placement
+  global_route -end_incremental
+
+  set touched {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    incr changed
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set touched [$net getName] $net
+      }
     }
   }
-}
-set ::route_figures(eco_cells) $changed
-set ::route_figures(eco_nets) [dict size $touched]
+  incr ::route_figures(eco_rounds)
+  incr ::route_figures(eco_cells) $changed
+  incr ::route_figures(eco_nets) [dict size $touched]
+  if {[dict size $touched] == 0} {
+    break
+  }
 
-if {[dict size $touched] > 0} {
   dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "drt: the ECO changed $changed cells and routes [dict size $touched] nets again"
+  puts "drt: ECO round $round changed $changed cells and routes [dict size $touched] nets again"
 
   detailed_route \
     -output_drc $::env(REPORTS_DIR)/$::env(STAGE_NUMBER)_drc.rpt \
@@ -104,7 +125,7 @@ if {[dict size $touched] > 0} {
   set ::route_figures(drc_violations) [drt::detailed_route_num_drvs]
 
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
-  source $::env(FLOW_DIR)/common/route_report.tcl
 }
+source $::env(FLOW_DIR)/common/route_report.tcl
 puts [format "drt: after the ECO, worst setup %.1f ps, worst hold %.1f ps, %d slew misses at the limit" \
         [worst_setup] [worst_hold] [sta::max_slew_violation_count]]
