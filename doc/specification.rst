@@ -778,8 +778,16 @@ up from the south edge the same way. M8 and M9 carry only power.
 
 The top's grid uses M9 and M8 straps, fed by bumps at 50 um pitch over the
 whole outline, VDD and VSS alternating in a checkerboard, each bump feeding
-the M9 straps under its pad. The die holds about 10 x 6 bump sites. M7
-straps carry the supply down to each partition's M6. Inside a partition M5
+the M9 straps under its pad. The die holds about 10 x 6 bump sites. M8 and
+M9 carry only supply, in 2.0 um straps (their widest) eight times in a bump
+pitch, so that each 16 um pad covers two or three straps of its own net. M7
+straps carry the supply down to each partition's M6. At the top a partition
+is a block whose current enters at the middle of each of its M6 supply
+pins, which span its width, so a VDD and a VSS strap of M7 stand either side
+of each partition column's center line, and the M7 pairs repeat 24 times
+between the two center lines (10.404 um). The register files sit on those
+center lines and get M5 and M6 straps of their own under the same M7
+pair. Inside a partition M5
 and M6 straps (5.4 um pitch) reach the M1 and M2 rails, and denser M5 straps
 (2.7 um pitch) run over every SRAM to reach its M4 supply pins. Full shift
 toggling lands on these SRAM-crowded partitions, where the straps compete

@@ -59,6 +59,11 @@ set ::route_figures(eco_cells) 0
 set ::route_figures(eco_nets) 0
 set ::route_figures(eco_rounds) 0
 for {set round 1} {$round <= $rounds} {incr round} {
+  # The port budgets count from the registers' mean clock arrival, which
+  # the ECO moves, so the constraints are read again as sign-off reads them
+  # on the final layout. With the references of the unrepaired layout, a
+  # round closed setup that the final stage then found 2.2 ps short.
+  read_constraints_after_tree
   set setup_before [worst_setup]
   set hold_before [worst_hold]
   set slew_before [sta::max_slew_violation_count]
@@ -126,6 +131,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 }
+read_constraints_after_tree
 source $::env(FLOW_DIR)/common/route_report.tcl
 puts [format "drt: after the ECO, worst setup %.1f ps, worst hold %.1f ps, %d slew misses at the limit" \
         [worst_setup] [worst_hold] [sta::max_slew_violation_count]]
