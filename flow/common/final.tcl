@@ -3,7 +3,6 @@
 # ===========================================================================
 
 source $::env(FLOW_DIR)/common/corners.tcl
-read_constraints_after_tree
 
 # ---------------------------------------------------------------- fill
 # Fillers carry only the supply rails, so they go in after routing. Decap
@@ -23,7 +22,12 @@ set violations [drt::detailed_route_num_drvs]
 set ::route_figures(drc_violations) $violations
 set ::route_figures(antenna_violations) $antennas
 
+# The port budgets count from a register chosen by its clock arrival, so
+# the constraints are read once the wires are extracted, as sign-off reads
+# them. Read before extraction, they took another register at the top, and
+# the report showed setup 2.1 ps worse than the routing stage's.
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
+read_constraints_after_tree
 source $::env(FLOW_DIR)/common/route_report.tcl
 
 if {$violations > 0 || $antennas > 0} {
