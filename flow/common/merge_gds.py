@@ -61,8 +61,11 @@ empty = sorted(cell.name for cell in layout.each_cell()
                if cell.is_empty() and cell.parent_cells() > 0)
 print("merge_gds: %d cells left empty as black boxes: %s" % (len(empty), " ".join(empty)))
 
+# Without time stamps the GDS of a rebuild is the same file, so that the
+# level above finds the partition's sign-off run for the GDS it merges.
 save = db.SaveLayoutOptions()
 save.format = "GDS2"
+save.gds2_write_timestamps = False
 temporary = os.environ["OUTPUT_GDS"] + ".tmp"
 layout.write(temporary, save)
 os.replace(temporary, os.environ["OUTPUT_GDS"])
