@@ -1021,12 +1021,20 @@ The following faults and misses are known from runs and stay open.
   port of the RTL shows, a line hit and a line way choice that need a stale
   line entry, and an ECC correction of a bit that error injection never
   flips. They are argued, not proved, unreachable.
-- Global routing of the top ends with 528 tracks of overflow, one or two a
-  gcell around the center of the spine (run R3). Detailed routing is clean.
+- Global routing of the top ends with 1,220 tracks of overflow, one or two
+  a gcell around the center of the spine (run R4). Detailed routing is
+  clean.
 - The stagger step at FF is about 239 ps in the routed top against the
-  258.7 ps derived in section 6.4, so the gaps between groups keep 18 to
-  25 ps above 200 ps at FF (run K3).
-- Sign-off's DRC finds 48 spacing markers inside the SRAM abstracts of each
-  partition (M4.S.2), between the kit's own pin and supply shapes.
-- The top's grid drops 7.03% at the workload's 429.3 mW against its 1.8%
-  share (run C7), and 1.38% at the shift run's power (run C9).
+  258.7 ps derived in section 6.4, so the gaps between groups keep 19.8 to
+  26.3 ps above 200 ps at FF (run K5).
+- The top's grid drops 2.659% (VDD) and 2.449% (VSS) at the workload's
+  428.9 mW against its 1.8% share (run C18), and 0.59% at the shift run's
+  power (run C19), which passes. Sign-off takes a partition as
+  a block whose 87.9 mW enter at the middle of its M6 supply pins, so the
+  drop gathers on the partitions' center lines, where M7 pairs now stand.
+  The partitions' own grids spread that current in the layout, which the
+  top's analysis does not see.
+- Flat timing misses hold by 0.2 ps at FF in shift mode, from ``scan_in[27]``
+  into the lockup latch ``g_lockup[11]`` (run F6). The post-route ECO keeps
+  2 ps of hold margin, and flat timing reads this path a few ps worse than
+  the top alone.

@@ -53,6 +53,20 @@ C6      dec7d04     jdir_top   whole sign-off     -3.3      --           --     
 C7      bbe8c20     jdir_top   sign-off, part     --        --           --         --        --     --              gatesim, rebuilt, exceptions, IR at the workload
 C8      12cfacb     jdir_bank  power, IR          --        --           --         --        --     --              shift run 17.28 mW, IR 0.035%
 C9      bbe8c20     jdir_top   power, IR          --        --           --         --        --     --              shift run 88.08 mW, IR 1.381%
+D1      51474c0     jdir_bank  drc, lvs           --        --           --         --        0      --              SRAM cells left empty in the GDS, ``top-grid.rst``
+C10     187b1a9     jdir_top   power, IR          --        --           --         --        --     --              rebuilt layout: IR 6.874% VDD, 7.032% VSS at 429.3 mW
+C11     187b1a9     jdir_top   slack, electrical  --        --           --         --        --     --              slew 365 ps on pt_in[59] again, from the ECO's own hold buffer
+C12     187b1a9     jdir_top   drc, lvs           --        --           --         --        0      --              0 markers on 360 windows with empty SRAM and register file cells
+R4      ca5873d     jdir_top   final (routed)     0.0       0            +1.4 (FF)  1,220     0      86,153, 74.6%   M7 pairs at the partition centers, 2.0 um M8/M9, ECO rounds
+C13     e7fe843     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        0      --              SIGNOFF PASS, recorded in ``signoff.csv``
+C16     ca5873d     jdir_top   drc, lvs           --        --           --         --        0      --              R4 layout: drc and lvs pass
+C17     ca5873d     jdir_top   slack, electr.     0.0       0            +2.3 (FF)  --        --     --              R4 layout: slack and electrical pass in every mode
+C18     ca5873d     jdir_top   power, IR          --        --           --         --        --     --              R4 layout: IR 2.659% VDD, 2.449% VSS at 428.9 mW
+C19     ca5873d     jdir_top   shift power, IR    --        --           --         --        --     --              R4 layout: IR 0.59% VDD, 0.48% VSS at 88.15 mW, passes
+C20     ca5873d     jdir_top   levels             --        --           --         --        --     --              open: the rebuilt partition GDS differs in its time stamps
+F6      61faf64     jdir_top   flat timing        0.0       0            -0.2 (FF)  --        --     --              R4 layout: hold miss in shift at FF on scan_in[27]
+K4      61faf64     jdir_top   final checks       --        --           --         --        --     --              R4 layout: hold buffers 2.29%, channels 4.32 um, chains 990-991, 0 SLVT
+K5      61faf64     jdir_top   clock check        --        --           +509.9     --        --     --              R4 layout: skew 25.0 ps group 0, 64.4 ps all clk (SS), stagger >= 436.3 ps SS, >= 219.8 ps FF
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
