@@ -116,6 +116,10 @@ On layout R4 the top's checks ran in groups, each with its own ``--out``.
 - ``power`` and ``ir`` at the shift run's power (run C19, ``signoff run
   signoff/jdir_top_shift.toml --only power,ir``) passed: 0.59% (VDD) and
   0.48% (VSS) at 88.15 mW, down from 1.381% (run C9).
+- ``clocks`` (run C17, with ``patience = 3``) was not judged: its audit of
+  func mode at SS was still running after 25 minutes, with capture and
+  shift to follow, when the run was stopped at the end of the working
+  session. The project's clock check passes (run K5).
 - ``levels`` (run C20) did not find a run of the partition for the GDS that
   the top merged: the partition's GDS of the top's build was written anew
   in its own folder and differed from the one run C13 judged only in its
