@@ -113,7 +113,8 @@ endef
 $(eval $(call stage_rule,floorplan,2,$(NETLIST)))
 $(eval $(call stage_rule,pins,3,$(B)/2_floorplan.odb))
 $(eval $(call stage_rule,macros,4,$(B)/3_pins.odb))
-$(eval $(call stage_rule,pdn,5,$(B)/4_macros.odb))
+# The top's power grid stage also writes its bump plan
+$(eval $(call stage_rule,pdn,5,$(B)/4_macros.odb,$(wildcard $(LEVEL_DIR)/bumps.tcl)))
 $(eval $(call stage_rule,scan,6,$(B)/5_pdn.odb))
 $(eval $(call stage_rule,gpl,7,$(B)/6_scan.odb,$(REPORT_INPUTS)))
 $(eval $(call stage_rule,stitch,8,$(B)/7_gpl.odb,$(REPORT_INPUTS)))

@@ -3,11 +3,14 @@
 # ===========================================================================
 
 # Each bump feeds the M9 straps of its own net under its pad, and sign-off
-# reads these feed points as its power sources. Every strap under a pad gets
-# three, at the pad's center row and 6 um to either side. The bump plan is
-# that of the power grid stage.
+# reads these feed points as its power sources. The pad joins each strap
+# under it along the whole 16 um, so every such strap gets a feed point every
+# 2 um along the pad, eight in all. Three points 6 um apart had left the
+# current of each strap to a third of its overlap: the workload dropped
+# 1.863% with them (run C24) and 1.674% with eight (run C25). The bump plan
+# is that of the power grid stage.
 
-set feed_offsets {-6.0 0.0 6.0}
+set feed_offsets {-7.0 -5.0 -3.0 -1.0 1.0 3.0 5.0 7.0}
 set feed_layer   M9
 
 # ---------------------------------------------------------------- straps

@@ -15,7 +15,11 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # ---------------------------------------------------------------- bump plan
 # Bumps stand at a 50 um pitch over the whole die, centered on it, with VDD
-# and VSS alternating in a checkerboard.
+# and VSS alternating in a checkerboard. As many fit as have their whole pad
+# inside the die: ten columns on this die, which puts a column over each
+# partition column's center line, where the partitions' current enters the
+# grid. With nine columns, each 25 um off those lines, the workload dropped
+# 2.659% (run C18); with ten, on the same layout, 1.863% (run C24).
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
@@ -25,8 +29,8 @@ set pad_size   16.0
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
-set bump_columns [expr {int($die_width / $bump_pitch)}]
-set bump_rows    [expr {int($die_height / $bump_pitch)}]
+set bump_columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
+set bump_rows    [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
 set first_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 
@@ -48,7 +52,10 @@ set strap_pitch 10.8
 set top_pitch  [expr {$bump_pitch / 8}]
 set top_width  2.000
 set core_x     [ord::dbu_to_microns [$core xMin]]
-set top_offset [expr {fmod($first_x - $top_pitch / 4 - $core_x + $top_pitch, $top_pitch)}]
+# The offset falls on half a nanometer, so it is rounded up to the database
+# grid here rather than by the grid generator, which would round the last bit
+# of the floating-point sum either way.
+set top_offset [expr {round(1000.0 * fmod($first_x - $top_pitch / 4 - $core_x + $top_pitch, $top_pitch) + 1e-6) / 1000.0}]
 
 # A partition is a block at this level, and its current enters the grid at
 # the middle of each of its M6 supply pins, which span its width. The M7
