@@ -778,9 +778,13 @@ up from the south edge the same way. M8 and M9 carry only power.
 
 The top's grid uses M9 and M8 straps, fed by bumps at 50 um pitch over the
 whole outline, VDD and VSS alternating in a checkerboard, each bump feeding
-the M9 straps under its pad. The die holds about 10 x 6 bump sites. M8 and
+the M9 straps under its pad. The grid of bumps is centered on the die and
+holds as many as have their whole 16 um pad inside it: 10 x 7, 35 VDD and
+35 VSS bumps, with a column over each partition column's center line. M8 and
 M9 carry only supply, in 2.0 um straps (their widest) eight times in a bump
-pitch, so that each 16 um pad covers two or three straps of its own net. M7
+pitch, so that each 16 um pad covers two or three straps of its own net. The
+pad joins each of those straps along its whole length, and the sign-off
+drop check takes a feed point every 2 um along each, 840 a net. M7
 straps carry the supply down to each partition's M6. At the top a partition
 is a block whose current enters at the middle of each of its M6 supply
 pins, which span its width, so a VDD and a VSS strap of M7 stand either side
@@ -1027,13 +1031,13 @@ The following faults and misses are known from runs and stay open.
 - The stagger step at FF is about 239 ps in the routed top against the
   258.7 ps derived in section 6.4, so the gaps between groups keep 19.8 to
   26.3 ps above 200 ps at FF (run K5).
-- The top's grid drops 2.659% (VDD) and 2.449% (VSS) at the workload's
-  428.9 mW against its 1.8% share (run C18), and 0.59% at the shift run's
-  power (run C19), which passes. Sign-off takes a partition as
-  a block whose 87.9 mW enter at the middle of its M6 supply pins, so the
-  drop gathers on the partitions' center lines, where M7 pairs now stand.
-  The partitions' own grids spread that current in the layout, which the
-  top's analysis does not see.
+- The top's grid meets its 1.8% share at the workload's 428.9 mW only with
+  its current fed along the whole of each pad (1.674% VDD, 1.375% VSS, run
+  C25). With three feed points a strap under each pad, 6 um apart, the same
+  grid and bumps read 1.863% (run C24). Sign-off takes a partition as a
+  block whose 87.9 mW enter at the middle of its M6 supply pins, so the drop
+  gathers on the partitions' center lines; the partitions' own grids spread
+  that current in the layout, which the top's analysis does not see.
 - Flat timing misses hold by 0.2 ps at FF in shift mode, from ``scan_in[27]``
   into the lockup latch ``g_lockup[11]`` (run F6). The post-route ECO keeps
   2 ps of hold margin, and flat timing reads this path a few ps worse than

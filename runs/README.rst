@@ -67,6 +67,15 @@ C20     ca5873d     jdir_top   levels             --        --           --     
 F6      61faf64     jdir_top   flat timing        0.0       0            -0.2 (FF)  --        --     --              R4 layout: hold miss in shift at FF on scan_in[27]
 K4      61faf64     jdir_top   final checks       --        --           --         --        --     --              R4 layout: hold buffers 2.29%, channels 4.32 um, chains 990-991, 0 SLVT
 K5      61faf64     jdir_top   clock check        --        --           +509.9     --        --     --              R4 layout: skew 25.0 ps group 0, 64.4 ps all clk (SS), stagger >= 436.3 ps SS, >= 219.8 ps FF
+C21     40f7134     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        0      --              SIGNOFF PASS on the partition build merged into R4
+C22     40f7134     jdir_top   levels             --        --           --         --        --     --              R4 layout: levels passes after run C21
+C23     40f7134     jdir_top   clocks             --        --           --         --        --     --              no result: cut off by a machine shutdown after 44 min
+C24     b083183*    jdir_top   power, IR          --        --           --         --        --     --              R4 layout, 10 x 7 bumps, 3 feed points: IR 1.863% VDD, 1.443% VSS
+C25     b083183     jdir_top   power, IR          --        --           --         --        --     --              R4 layout, 10 x 7 bumps, feed every 2 um: IR 1.674% VDD, 1.375% VSS, passes
+C26     b083183*    jdir_top   grid               --        --           --         --        --     --              R4 layout, bump plan of C24: grid passes 7 of 7
+C27     b083183     jdir_top   grid               --        --           --         --        --     --              no result: cut off by a machine shutdown
+C28     b083183     jdir_top   shift power, IR    --        --           --         --        --     --              no result: cut off by a machine shutdown
+C29     b083183     jdir_top   early sign-off     --        --           --         --        --     --              no result: cut off by a machine shutdown
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -79,4 +88,6 @@ of T3 is counted at global routing, in tracks. Trials T4 to T9 and run R3
 ran in one working build, in which the partition was placed and routed
 first, and a clean clone of commit 1a1f059 gave the same reports as R3. Their overflow is that of the first global route, and their slack
 is on propagated clocks at global routing for T4 and on extracted wires for
-T9 and R3.
+T9 and R3. Runs C21 to C29 ran on the build of layout R4, in which the
+power grid stage of commit b083183 gives the same database as that of
+ca5873d; a star marks b083183 with three feed points a strap under each pad.

@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ==========================================================
-Runs D1, C10 to C18 and R4: top grid and post-route ECO
+Runs D1, C10 to C29 and R4: top grid and post-route ECO
 ==========================================================
 
 1 Starting point
@@ -131,3 +131,57 @@ On layout R4 the top's checks ran in groups, each with its own ``--out``.
   cells, 16 chains of 990 to 991 flops (run K4); skew 25.0 ps (group 0) and
   64.4 ps (all ``clk`` registers) at SS, stagger at least 436.3 ps at SS and
   219.8 ps at FF, head-latch margin +509.9 ps (run K5).
+
+6 Bump plan on layout R4
+========================
+
+The currents of run C18 show where the top's drop lay. Sign-off ties each
+partition's 22 M6 supply pins a net to one node, and the pins took 3.0 to
+6.5 mA each, the most where an M8 strap of the net passes close to the pin.
+From each pin's middle the current climbs a 28-cut V6 array to the M7 strap
+beside the center line and runs along it to the nearest M8 strap of its
+net: 0.2 to 2.7 mV on most pins. The worst top cell away from the
+partitions stood at 1.47% (10.3 mV), so most of the 18.6 mV at the
+partitions lay in M8 and M9 between their center lines and the bumps, whose
+columns stood 25 um to either side of those lines.
+
+- The bump plan had fitted nine columns (the die is 499.392 um wide). It now
+  holds as many bumps as have their whole 16 um pad inside the die, still
+  centered: ten columns and seven rows, 35 VDD and 35 VSS bumps, with a
+  column 0.15 um from each partition column's center line. The M9 straps
+  keep their place, since the grid moves by four strap pitches; the power
+  grid stage of R4 gives the same ``5_pdn.odb``, byte for byte, once the M9
+  offset is rounded to the database grid in the script (it falls on half a
+  nanometer).
+- Each M9 strap under a pad gets a feed point every 2 um along the pad,
+  eight in all, where it had three, 6 um apart.
+
+Both were judged by sign-off on layout R4 with the new
+``signoff/jdir_top.power.toml`` (``signoff run signoff/jdir_top.toml --only
+power,ir``):
+
+======  ==================  =========  =========  ========================
+Run     Bump plan           VDD        VSS        Feed points a net
+======  ==================  =========  =========  ========================
+C18     9 x 7, 3 a strap    2.659%     2.449%     288 VDD, 279 VSS
+C24     10 x 7, 3 a strap   1.863%     1.443%     315
+C25     10 x 7, 8 a strap   1.674%     1.375%     840
+======  ==================  =========  =========  ========================
+
+All three read 428.87 mW. The worst point of run C25 is ``u_bank3`` for VDD
+and ``u_bank0`` for VSS, within the 1.8% share, and the ``ir`` item passes.
+
+Further runs on layout R4 and its build:
+
+- Run C21 (``signoff run signoff/jdir_bank.toml -j 3 --record``) is the
+  partition's whole sign-off on the partition build that the top's build
+  merged: SIGNOFF PASS, 26 checks passed, with the figures of run C13.
+- Run C22 (``--only levels`` at the top) finds that run for the partition's
+  GDS, and the ``levels`` item passes.
+- Run C23 (``--only clocks -j 3``) had finished the audit of func mode and
+  was in shift at FF and capture at SS after 44 minutes when the machine
+  shut down; it gave no result.
+- Run C26 (``--only grid``, bump plan of run C24) passed 7 of 7 items.
+- Runs C27 (``--only grid`` with the committed plan), C28 (IR at the shift
+  run's power) and C29 (early sign-off on the placed top) were cut off by
+  the same shutdown, together with the build of layout R4.
