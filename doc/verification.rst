@@ -93,7 +93,7 @@ Exact outcome                           Response opcode, ``INVALIDATE`` targets,
 Region-set walk                         In the walk of the collisions run, a miss in a full set sends a region ``INVALIDATE`` for exactly one member, and never for one of the two members used last.
 Line-set eviction                       In the line-set test of the collisions run, a line miss in a full line set sends a line ``INVALIDATE`` for exactly one of the two entries, and never for the one used last.
 In-flight table                         In the in-flight test of the collisions run, a miss whose set has every way in flight is not answered and evicts nothing while they stay in flight. An ``IOREAD`` is answered while 14 entries of its sub-bank are in use and waits while 15 are (specification, section 5.5).
-Latency                                 In the latency tests, a request sampled at edge t is answered at edge t + 9, or its first ``INVALIDATE`` leaves at t + 9 (section 3.6).
+Latency                                 In the latency tests, a request sampled at edge t is answered at edge t + 9, or its first ``INVALIDATE`` leaves at t + 9 (section 3.6). This includes a line miss with a free way that is decided while every in-flight entry is in use.
 Credits                                 A partner never holds more than 8 request or 4 acknowledgment credits, never gets a flit without an egress credit, and never gives more than 15.
 Reset                                   From the fifth cycle of ``rst_n`` low until the first credit after the sweep, no flit and no credit leave the block. The first credit comes 256 to 320 cycles after ``rst_n`` rises.
 Configuration                           Register reads return the values of section 5.1. Counters must lie in the range that the test sets, and ``PROTOCOL_ERRORS`` equals the bad flits sent since the last clear.
@@ -207,6 +207,20 @@ exact checks and latency checks.
        an I/O read must still be served, and after one more waiting read a
        second I/O read must wait for the entry kept for victims.
 
+       Two further tests fill the in-flight table and the store port. With
+       13 reads of each sub-bank waiting for acknowledgments that chiplet 7
+       withholds, a miss in a full set and, one cycle later, a line miss of
+       a split region are sent, one sub-bank at a time. The miss's victim
+       takes the last free entry, and the line miss, whose line set has a
+       free way, must still be answered at t + 9. Then, in every sub-bank at
+       once, chiplet s sends three reads that each add a present line, a
+       miss in a full set and a read of one member of that set, in
+       consecutive cycles, so that the member's read waits at the sub-bank
+       behind three row writes while the miss chooses its victim. Each of
+       four variants reads another member of its own set, so one of them
+       meets the victim whichever way the pseudo-LRU picks, and each read
+       must be answered once.
+
        Last, a walk of region sets 139 and 167 in all eight sub-banks at
        once, 24 steps. Chiplet s alone drives sub-bank s. A step touches two
        members of each set, the second mostly twice, with the touches of
@@ -298,6 +312,11 @@ Run                                      Cycles    Time    Result
 ``+test=random +seed=4 +pool=victim``    16,836    1.4 s   pass
 =======================================  ========  ======  ======================================
 
+The tests added to the ``collisions`` run for runs M6 and M7 (section 4.5)
+bring it to 26,078 cycles, with 1,847 exact and 216 latency checks, and it
+passes. The other runs are unchanged. All eleven runs took 10.7 s of
+simulation together in the partition's run M6.
+
 4.2 Random start states
 -----------------------
 
@@ -348,9 +367,10 @@ walk failed on a pipeline changed to drop a victim without its
 ``INVALIDATE`` (record of run B4). The latency, watchdog, unknown-tag and
 order checks failed on earlier RTL.
 
-The checks and tests added for run B5 were seen to fail on the RTL with one
-mutant of the sign-off's mutant runs switched on, or with the bench edited,
-as the following table gives. Mutants are named by their numbers in run M5.
+The checks and tests added for runs B5, M6 and M7 were seen to fail on the
+RTL with one mutant of the sign-off's mutant runs switched on, or with the
+bench edited, as the following table gives. Mutants are named by their numbers in run M5,
+and runs M6 and M7 draw the same mutants.
 A global sub-bank is named as in the interface, section 1.2.
 
 =====================================================  ==============================================================================
@@ -366,13 +386,23 @@ In-flight table, I/O read waits with 15 in use         The bench edited to leave
 Two line misses to one line set (exact outcome)        Partition mutant 17 (a line way written in the cycle taken as free, even sub-banks)
 Injection armed for another sub-bank (``ERROR``)       Top mutant 13 (sub-bank compare of the injection in bank 1 stuck, so sub-bank 2 takes an injection for 0)
 Invalidation backpressure (watchdog)                   Partition mutant 0
+Latency, line miss with every entry in use             Partition mutant 96 of the control draw (a line miss that finds a free way taken as an eviction, so it waits for a free entry, even sub-banks)
+Read behind row writes while its region is evicted     Top mutant 99 of the control draw (stage-6 kill taken without its valid, sub-bank 7, so a read that was never looked up is answered twice)
 =====================================================  ==============================================================================
+
+Mutants 96 and 99 were also applied by hand to a copy of the RTL, each only
+in the instance that its draw names (sub-bank 0 of ``u_bank0`` and sub-bank
+1 of ``u_bank3``). The ``collisions`` run then failed with ``chiplet 6 tag
+222: response 16 cycles after the request`` and with ``chiplet 7 got opcode
+1 with tag 220 and no request``, and it passes on the unchanged RTL.
 
 4.5 Coverage and mutants
 ------------------------
 
-Sign-off measures both only when every run passes. Their results in run M5,
-on the testbench of run B5, are given in the following table.
+Sign-off measures both only when every run passes. Their results in run M7
+(top) and run M6 (partition), on the testbench with the tests of section 2
+added for them, are given in the following table. Coverage is the same as
+in run M5.
 
 =============================  =========================  =========================
 Check                          Top                        Partition
@@ -380,7 +410,7 @@ Check                          Top                        Partition
 Line coverage (bar 90%)        99.3% (1,382 of 1,392)     98.9% (937 of 947)
 Branch coverage (bar 90%)      99.0% (498 of 503)         98.5% (331 of 336)
 Mutants, all modules (bar 26)  29 of 30                   27 of 30
-Mutants, control (bar 14)      19 of 20                   19 of 20
+Mutants, control (bar 14)      20 of 20                   20 of 20
 =============================  =========================  =========================
 
 The same five points stay unreached at both levels: a waiting entry whose
@@ -412,11 +442,16 @@ Partition  25      Correction of data bit 42 (tag bit 15) lost in      The injec
                    region way 2, even sub-banks                        no run can put a single error on bit 42.
 =========  ======  ==================================================  ==================================================================================
 
-Top mutant 99 and partition mutant 96 of the control draw survive and were
-not worked on, because the control draw meets its bar at both levels. The
-mutants check of run M5 fails at both levels only on its pending item,
-because the rows of ``jdir_top:mutants`` and ``jdir_bank:mutants`` still
-stand in the pending list although nothing fails under them.
+Top mutant 99 and partition mutant 96 of the control draw survived run M5.
+Both change an output only when a victim is chosen under a full in-flight
+table or behind a busy store port, which no run reached in their
+sub-banks. The two tests added to the
+``collisions`` run for runs M6 and M7 (section 2) catch them, so every
+control mutant is caught at both levels. Mutant 96 makes a line miss that
+finds a free way wait for a free in-flight entry, which shows as a late
+response. Mutant 99 takes a request that stood unissued at stage 5 behind row
+writes as a killed lookup when its region becomes the victim, so the
+request gets a second in-flight entry and is answered twice.
 
 5 Limits of the bench
 =====================

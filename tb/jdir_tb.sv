@@ -1152,6 +1152,95 @@ module jdir_tb;
     apply_reset(16);
   endtask
 
+  // With 13 READs of a sub-bank waiting for withheld acknowledgments, a miss
+  // in a full set and a line miss of a split region are sent one cycle
+  // apart. The miss's victim takes the last free entry, so the line miss is
+  // decided with every entry in use. Its line set has a free way, so it
+  // needs no victim and is answered at t + 9.
+  task automatic line_miss_full_table();
+    localparam int HELD = 13;
+    bit [41:0] owned  [TOTAL_SUBBANKS][HELD];
+    bit [41:0] member [TOTAL_SUBBANKS][4];
+    bit [41:0] split  [TOTAL_SUBBANKS];
+
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      for (int k = 0; k < HELD; k++) begin
+        owned[s][k] = line_of(s, 8 * k + s, 120, 0);
+        issue(7, OP_WRITE, owned[s][k]);
+      end
+      for (int k = 0; k < 4; k++) begin
+        member[s][k] = line_of(s, 112 + s, 130 + k, 0);
+        issue(1, OP_READ, member[s][k]);
+      end
+      split[s] = line_of(s, 128 + s, 135, 0);
+      issue(2, OP_READ, split[s]);
+      issue(3, OP_READ, split[s]);
+    end
+    wait_idle();
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      issue(4, OP_WRITE, split[s] + 1);
+    wait_idle();
+
+    chip[7].hold_acks = 1;
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int k = 0; k < HELD; k++)
+        issue(k % 6, OP_READ, owned[s][k]);
+    wait_invalidations(7, TOTAL_SUBBANKS * HELD);
+
+    model.latency_check = 1;
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      longint start;
+      start = cycle + 4;
+      chip[5].push(request_flit(OP_READ, 8'h00, line_of(s, 112 + s, 136, 0)), start);
+      chip[6].push(request_flit(OP_READ, 8'h00, split[s] + 2), start + 1);
+      tick(50);
+    end
+    model.latency_check = 0;
+
+    chip[7].hold_acks = 0;
+    wait_idle();
+    apply_reset(16);
+  endtask
+
+  // A request that stands at its sub-bank's head while row writes hold the
+  // store port, and whose region the miss looked up just before it evicts,
+  // is answered exactly once. Chiplet s alone drives sub-bank s with three
+  // READs that each add a present line, a miss in a full set and a READ of
+  // a member, in consecutive cycles. Each variant reads another member of
+  // its own set, so one of them meets the victim whichever way the
+  // pseudo-LRU picks.
+  task automatic victim_behind_writes();
+    localparam int MEMBERS = 4;
+    bit [41:0] member  [TOTAL_SUBBANKS][MEMBERS][MEMBERS];
+    bit [41:0] written [TOTAL_SUBBANKS][MEMBERS][3];
+
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int v = 0; v < MEMBERS; v++) begin
+        for (int k = 0; k < MEMBERS; k++) begin
+          member[s][v][k] = line_of(s, 8 * v + s, 150 + k, 0);
+          issue((s + 1) % PORTS, OP_READ, member[s][v][k]);
+        end
+        for (int k = 0; k < 3; k++) begin
+          written[s][v][k] = line_of(s, 32 + 8 * k + s, 160 + v, 0);
+          issue(s, OP_READ, written[s][v][k]);
+        end
+      end
+    wait_idle();
+
+    for (int v = 0; v < MEMBERS; v++) begin
+      longint start;
+      start = cycle + 4;
+      for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+        for (int k = 0; k < 3; k++)
+          chip[s].push(request_flit(OP_READ, 8'h00, written[s][v][k] + 1), start);
+        chip[s].push(request_flit(OP_READ, 8'h00, line_of(s, 8 * v + s, 170, 0)), start);
+        chip[s].push(request_flit(OP_READ, 8'h00, member[s][v][v] + 1), start);
+      end
+      wait_idle();
+    end
+    apply_reset(16);
+  endtask
+
   // Region sets walked in every sub-bank at once. Chiplet s alone drives
   // sub-bank s, so the lookups of a sub-bank follow its issue order, at gaps
   // of 1 to 3 cycles with the two sets interleaved. A step touches two
@@ -1280,6 +1369,8 @@ module jdir_tb;
     line_set_pair();
     line_lru();
     inflight_limits();
+    line_miss_full_table();
+    victim_behind_writes();
     plru_walk(24);
   endtask
 
