@@ -76,6 +76,14 @@ C26     b083183*    jdir_top   grid               --        --           --     
 C27     b083183     jdir_top   grid               --        --           --         --        --     --              no result: cut off by a machine shutdown
 C28     b083183     jdir_top   shift power, IR    --        --           --         --        --     --              no result: cut off by a machine shutdown
 C29     b083183     jdir_top   early sign-off     --        --           --         --        --     --              no result: cut off by a machine shutdown
+C30     e4489b0     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        0      --              R4 rebuilt: SIGNOFF PASS, 27 passed, ``signoff-r4.rst``
+C31     e4489b0     jdir_top   whole sign-off     --        --           --         --        --     --              running: 21 checks passed before the timing audits
+C32     e4489b0     jdir_top   shift power, IR    --        --           --         --        --     --              R4 layout, 10 x 7 bumps: IR 0.583% VDD, 0.321% VSS at 88.15 mW
+M6      2232a3c     jdir_bank  bench, mutants     --        --           --         --        --     --              two collisions tests added: control mutants 20 of 20
+M7      2232a3c     jdir_top   bench, mutants     --        --           --         --        --     --              two collisions tests added: control mutants 20 of 20
+C33     2232a3c     jdir_bank  function, gatesim  --        --           --         --        --     --              R4 netlists, new bench: mutants 27 of 30, control 20 of 20, gatesim passes
+C34     2232a3c     jdir_top   function, gatesim  --        --           --         --        --     --              R4 netlists, new bench: mutants 29 of 30, control 20 of 20, gatesim passes
+C35     e4489b0     jdir_top   levels             --        --           --         --        --     --              R4 rebuilt: levels passes on run C30
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -91,3 +99,5 @@ is on propagated clocks at global routing for T4 and on extracted wires for
 T9 and R3. Runs C21 to C29 ran on the build of layout R4, in which the
 power grid stage of commit b083183 gives the same database as that of
 ca5873d; a star marks b083183 with three feed points a strap under each pad.
+Runs M6 and M7 ran in a clone holding the tree of commit 2232a3c, without the
+project's lock files beside it, so their ``lock`` item was not judged.
