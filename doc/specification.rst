@@ -1021,7 +1021,8 @@ yet settled by a run.
 The following faults and misses are known from runs and stay open.
 
 - Mutants meet their bar at both levels (top 29 of 30, partition 27 of 30,
-  run M5). The survivors are the inverted stagger chain buffer, which no
+  and 20 of 20 control mutants at each, runs C33 and C34). The survivors of
+  the draw over all modules are the inverted stagger chain buffer, which no
   port of the RTL shows, a line hit and a line way choice that need a stale
   line entry, and an ECC correction of a bit that error injection never
   flips. They are argued, not proved, unreachable.

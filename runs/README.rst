@@ -77,7 +77,7 @@ C27     b083183     jdir_top   grid               --        --           --     
 C28     b083183     jdir_top   shift power, IR    --        --           --         --        --     --              no result: cut off by a machine shutdown
 C29     b083183     jdir_top   early sign-off     --        --           --         --        --     --              no result: cut off by a machine shutdown
 C30     e4489b0     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        0      --              R4 rebuilt: SIGNOFF PASS, 27 passed, ``signoff-r4.rst``
-C31     e4489b0     jdir_top   whole sign-off     --        --           --         --        --     --              running: 21 checks passed before the timing audits
+C31     e4489b0     jdir_top   whole sign-off     --        --           --         --        --     --              22 checks pass; stopped in the shift-mode audit, clocks not judged
 C32     e4489b0     jdir_top   shift power, IR    --        --           --         --        --     --              R4 layout, 10 x 7 bumps: IR 0.583% VDD, 0.321% VSS at 88.15 mW
 M6      2232a3c     jdir_bank  bench, mutants     --        --           --         --        --     --              two collisions tests added: control mutants 20 of 20
 M7      2232a3c     jdir_top   bench, mutants     --        --           --         --        --     --              two collisions tests added: control mutants 20 of 20

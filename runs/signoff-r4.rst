@@ -55,10 +55,15 @@ Coverage (C33)                    98.9% lines, 98.5% branches
 Run C31 passed ``lock``, ``rebuilt``, ``size``, ``structure``, ``design``,
 ``bench``, ``equiv``, ``coverage``, ``rtl``, ``gatesim``, ``mutants``,
 ``crossings``, ``lvs``, ``power``, ``placement``, ``grid``, ``ir``, ``drc``,
-``parasitics``, ``electrical``, ``slack`` (72 of 72 items) and ``corners``
-within 111 minutes. The timing audits behind ``clocks``, ``sdc``,
+``parasitics``, ``electrical``, ``slack`` (72 of 72 items) and ``corners``,
+22 checks, within 111 minutes. Its drop check read 1.67% (VDD, 11.7 mV)
+and 1.37% (VSS, 9.62 mV) at the workload's power, as run C25 did. The timing audits behind ``clocks``, ``sdc``,
 ``constrained`` and ``exceptions`` run one mode at a time, and that of func
-mode at SS took 75 minutes. Run C35 (``--only levels,goals,faults``) passed
+mode at SS took 75 minutes. That of shift mode at SS had checked the
+ports before the tree's references, and 962 of 3,807 after them, when the
+run was stopped after 76 minutes of it, so ``clocks``, ``sdc``,
+``constrained``, ``exceptions``, ``goals`` and ``record`` were not judged.
+Run C35 (``--only levels,goals,faults``) passed
 ``levels`` on the rebuilt partition's run C30; its ``goals`` item needs the
 bench figures of a whole run.
 
