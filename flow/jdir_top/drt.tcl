@@ -2,6 +2,91 @@
 # drt.tcl : jdir_top detailed route and hold ECO
 # ===========================================================================
 
+# ---------------------------------------------------------------- decaps
+# About three quarters of the top's rows stay empty. Filled after routing
+# with the two filler cells alone they took 1.44 million instances, which
+# made the database 2.6 times the size of the routed one. Long empty
+# stretches of a row take decap cells now, placed before detailed routing
+# so that the router sees their first-metal shapes. Each stretch keeps
+# DECAP_MARGIN um free at both ends, so that the ECO's buffers still find
+# room beside the logic, and the fillers close the rest after routing.
+proc place_decaps {master_name margin_um} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "drt: no decap cell $master_name"
+  }
+  set width [$master getWidth]
+  set margin [ord::microns_to_dbu $margin_um]
+
+  # Every placed instance and placement blockage occupies its box, widened
+  # by the margin along the row.
+  set rows [$block getRows]
+  set row_height [[[lindex $rows 0] getSite] getHeight]
+  set bottom [tcl::mathfunc::min {*}[lmap row $rows { [$row getBBox] yMin }]]
+  set row_of [dict create]
+  foreach row $rows {
+    dict set row_of [expr {([[$row getBBox] yMin] - $bottom) / $row_height}] $row
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {PLACED FIRM LOCKED COVER}} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    lappend boxes [$blockage getBBox]
+  }
+  set busy [dict create]
+  foreach box $boxes {
+    set x0 [expr {[$box xMin] - $margin}]
+    set x1 [expr {[$box xMax] + $margin}]
+    set first [expr {([$box yMin] - $bottom) / $row_height}]
+    set last [expr {([$box yMax] - $bottom - 1) / $row_height}]
+    for {set index $first} {$index <= $last} {incr index} {
+      dict lappend busy $index [list $x0 $x1]
+    }
+  }
+
+  set placed 0
+  dict for {index row} $row_of {
+    set box [$row getBBox]
+    set y [$box yMin]
+    set site [[$row getSite] getWidth]
+    set origin [$box xMin]
+    set spans {}
+    if {[dict exists $busy $index]} {
+      set spans [lsort -integer -index 0 [dict get $busy $index]]
+    }
+    lappend spans [list [expr {[$box xMax] - $margin}] [$box xMax]]
+    set free [expr {$origin + $margin}]
+    foreach span $spans {
+      lassign $span x0 x1
+      # Sites from the first whole one after the free edge
+      set x [expr {$origin + (($free - $origin + $site - 1) / $site) * $site}]
+      while {$x + $width <= $x0} {
+        set inst [odb::dbInst_create $block $master "decap_${placed}"]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr placed
+        incr x $width
+      }
+      set free [expr {max($free, $x1)}]
+    }
+  }
+  return $placed
+}
+
+set decap_margin 1.0
+if {[info exists ::env(DECAP_MARGIN)]} {
+  set decap_margin $::env(DECAP_MARGIN)
+}
+set decaps [place_decaps DECAPx10_ASAP7_75t_R $decap_margin]
+global_connect
+puts [format "drt: %d decap cells in the empty stretches of the rows, %.1f um from any cell" \
+        $decaps $decap_margin]
+
 source $::env(FLOW_DIR)/common/drt.tcl
 
 # ---------------------------------------------------------------- ECO
