@@ -1040,6 +1040,8 @@ The following faults and misses are known from runs and stay open.
   gathers on the partitions' center lines; the partitions' own grids spread
   that current in the layout, which the top's analysis does not see.
 - Flat timing misses hold by 0.2 ps at FF in shift mode, from ``scan_in[27]``
-  into the lockup latch ``g_lockup[11]`` (run F6). The post-route ECO keeps
-  2 ps of hold margin, and flat timing reads this path a few ps worse than
-  the top alone.
+  into the lockup latch ``g_lockup[11]`` (runs F6 on R4 and F7 on R5). The
+  post-route ECO keeps 2 ps of hold margin, and flat timing reads this path
+  a few ps worse than the top alone. Padding the lockup inputs in the ECO
+  costs as much setup at SS in func mode, since the latches borrow there,
+  and a trial lost 19.5 ps (record "Runs R5, C36, C37 and F7", section 5).

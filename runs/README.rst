@@ -84,6 +84,11 @@ M7      2232a3c     jdir_top   bench, mutants     --        --           --     
 C33     2232a3c     jdir_bank  function, gatesim  --        --           --         --        --     --              R4 netlists, new bench: mutants 27 of 30, control 20 of 20, gatesim passes
 C34     2232a3c     jdir_top   function, gatesim  --        --           --         --        --     --              R4 netlists, new bench: mutants 29 of 30, control 20 of 20, gatesim passes
 C35     e4489b0     jdir_top   levels             --        --           --         --        --     --              R4 rebuilt: levels passes on run C30
+R5      6310dd5     jdir_top   final (routed)     0.0       0            +1.4 (FF)  1,220     0      86,156, 74.6%   decaps in empty rows: final database 329 MB
+F7      6310dd5     jdir_top   flat timing        0.0       0            -0.2 (FF)  --        --     --              R5 layout: as F6, hold miss in shift at FF
+K6      6310dd5     both       CI rehearsal       --        --           +509.9     --        --     --              39 pass, 0 fail, 67 min; skew 24.9 ps group 0
+C36     6310dd5     jdir_top   whole sign-off     0.0       0            +2.3 (FF)  --        0      --              29 pass; clocks fails on its stale row only
+C37     6310dd5     jdir_top   shift power, IR    --        --           --         --        --     --              R5 layout: IR 0.58% VDD, 0.32% VSS at 88.2 mW
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -101,3 +106,6 @@ power grid stage of commit b083183 gives the same database as that of
 ca5873d; a star marks b083183 with three feed points a strap under each pad.
 Runs M6 and M7 ran in a clone holding the tree of commit 2232a3c, without the
 project's lock files beside it, so their ``lock`` item was not judged.
+Runs R5 to C37 are recorded in ``signoff-r5.rst``; K6 is the CI rehearsal
+on a clean clone, whose own checks gave the figures of K4 and K5 again
+but for the skew of group 0 at SS (24.9 ps against 25.0 ps).
