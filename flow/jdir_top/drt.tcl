@@ -139,6 +139,68 @@ if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
 
+# With LOCKUP_HOLD_MARGIN set (ps at the fast corner), each round also pads
+# the lockup latch inputs that miss that hold margin with a hold buffer
+# beside the latch, up to three deep, and repairs setup again with the pads
+# kept. Flat timing read hold there 4.7 ps lower than the top alone in shift
+# mode, and the flow's merged mode 1.5 ps higher. A trial with 12 ps lost
+# 19.5 ps of setup at SS in func mode, where the latches borrow (record
+# "Runs R5, C36 to C38 and F7", section 5), so it is unset.
+set lockup_margin ""
+if {[info exists ::env(LOCKUP_HOLD_MARGIN)]} {
+  set lockup_margin $::env(LOCKUP_HOLD_MARGIN)
+}
+set lockup_buffer HB1xp67_ASAP7_75t_R
+
+proc lockup_inputs {} {
+  return [get_pins -quiet {g_lockup*.u_latch.u_cell/D}]
+}
+
+proc lockup_hold {pin} {
+  set worst 1e6
+  foreach scene {ss ff} {
+    foreach end [find_timing_paths -path_delay min -to $pin -scenes $scene] {
+      set worst [expr {min($worst, 1e12 * [$end slack])}]
+    }
+  }
+  return $worst
+}
+
+proc worst_lockup_hold {} {
+  set worst 1e6
+  foreach pin [lockup_inputs] {
+    set worst [expr {min($worst, [lockup_hold $pin])}]
+  }
+  return $worst
+}
+
+proc pad_lockup_inputs {margin buffer} {
+  set added 0
+  for {set depth 1} {$depth <= 3} {incr depth} {
+    set short {}
+    foreach pin [lockup_inputs] {
+      if {[lockup_hold $pin] < $margin} {
+        lappend short $pin
+      }
+    }
+    if {![llength $short]} {
+      break
+    }
+    foreach pin $short {
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      lassign [$inst getLocation] x y
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $buffer -load_pins $pin \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name lockup_hold -net_name lockup_hold
+      incr added
+    }
+  }
+  puts [format "drt: %d hold buffers in front of lockup latches, worst lockup hold %.1f ps" \
+          $added [worst_lockup_hold]]
+  return $added
+}
+
 set block [ord::get_db_block]
 set ::route_figures(eco_cells) 0
 set ::route_figures(eco_nets) 0
@@ -154,7 +216,14 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set slew_before [sta::max_slew_violation_count]
   puts [format "drt: before ECO round %d, worst setup %.1f ps, worst hold %.1f ps, %d slew misses at the limit" \
           $round $setup_before $hold_before $slew_before]
-  if {$round > 1 && $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0} {
+  set lockup_short 0
+  if {$lockup_margin ne ""} {
+    set lockup_before [worst_lockup_hold]
+    set lockup_short [expr {$lockup_before < $lockup_margin}]
+    puts [format "drt: before ECO round %d, worst lockup hold %.1f ps against %.1f" \
+            $round $lockup_before $lockup_margin]
+  }
+  if {$round > 1 && $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && !$lockup_short} {
     break
   }
   set before [cell_state $block]
@@ -172,6 +241,11 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   if {[worst_hold] < 0} {
     repair_timing -hold -hold_margin 2
+  }
+  if {$lockup_margin ne ""} {
+    if {[pad_lockup_inputs $lockup_margin $lockup_buffer] > 0 && [worst_setup] < 0} {
+      repair_timing -setup -setup_margin 2 -skip_buffer_removal
+    }
   }
   detailed_placement
   global_route -end_incremental
