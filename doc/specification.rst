@@ -1044,4 +1044,4 @@ The following faults and misses are known from runs and stay open.
   post-route ECO keeps 2 ps of hold margin, and flat timing reads this path
   a few ps worse than the top alone. Padding the lockup inputs in the ECO
   costs as much setup at SS in func mode, since the latches borrow there,
-  and a trial lost 19.5 ps (record "Runs R5, C36, C37 and F7", section 5).
+  and a trial lost 19.5 ps (record "Runs R5, C36 to C38 and F7", section 5).

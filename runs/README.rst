@@ -89,6 +89,9 @@ F7      6310dd5     jdir_top   flat timing        0.0       0            -0.2 (F
 K6      6310dd5     both       CI rehearsal       --        --           +509.9     --        --     --              39 pass, 0 fail, 67 min; skew 24.9 ps group 0
 C36     6310dd5     jdir_top   whole sign-off     0.0       0            +2.3 (FF)  --        0      --              29 pass; clocks fails on its stale row only
 C37     6310dd5     jdir_top   shift power, IR    --        --           --         --        --     --              R5 layout: IR 0.58% VDD, 0.32% VSS at 88.2 mW
+C38     a4cfd93     jdir_top   whole sign-off     --        --           --         --        --     --              no result: stopped in the shift audit
+T10     becb786*    jdir_top   final (routed)     -19.5     --           0.0 (FF)   --        --     --              trial on R4: lockup inputs padded to 12.6 ps
+T11     becb786*    jdir_top   final, flat        0.0       0            +4.4 (FF)  --        0      --              trial: lockups beside partition pins; flat passes
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -106,6 +109,9 @@ power grid stage of commit b083183 gives the same database as that of
 ca5873d; a star marks b083183 with three feed points a strap under each pad.
 Runs M6 and M7 ran in a clone holding the tree of commit 2232a3c, without the
 project's lock files beside it, so their ``lock`` item was not judged.
-Runs R5 to C37 are recorded in ``signoff-r5.rst``; K6 is the CI rehearsal
+Runs R5 to C38, T10 and T11 are recorded in ``signoff-r5.rst``; K6 is the CI rehearsal
 on a clean clone, whose own checks gave the figures of K4 and K5 again
-but for the skew of group 0 at SS (24.9 ps against 25.0 ps).
+but for the skew of group 0 at SS (24.9 ps against 25.0 ps). A star on
+T10 and T11 marks the options of commit becb786 set (``LOCKUP_HOLD_MARGIN=12``
+and ``LOCKUP_GAP=3``, the latter at 4 threads); T11's hold of +3.1 ps is
+that of flat timing, in the note.

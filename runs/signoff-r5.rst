@@ -2,9 +2,9 @@
 .. signoff-r5.rst : decaps in the top's empty rows, whole sign-off on R5
 .. ===========================================================================
 
-====================================================================
-Runs R5, C36, C37 and F7: decaps and the top's whole sign-off on R5
-====================================================================
+=========================================================================
+Runs R5, C36 to C38 and F7: decaps and the top's whole sign-off on R5
+=========================================================================
 
 1 Why the top's timing ran one job at a time
 ============================================
@@ -53,6 +53,7 @@ Run         Command                                                             
 ==========  ======================================================================  ===========
 C36         ``signoff run signoff/jdir_top.toml -j 12 --record``                    jdir_top
 C37         ``signoff run signoff/jdir_top_shift.toml --only power,ir -j 4``        jdir_top
+C38         ``signoff run signoff/jdir_top.toml -j 14``                             jdir_top
 F7          ``make check-flat-timing``                                              both
 CI          ``.ci/run`` on a clean clone of commit 6310dd5                          both
 ==========  ======================================================================  ===========
@@ -71,7 +72,7 @@ the CI rehearsal below. It passed 29 checks, and ``frozen``, ``antenna``,
 figures instead of comparing them). ``clocks`` passed 24 of its 25 items:
 the one miss is the pending row ``jdir_top:clocks``, under which nothing
 failed any more, so the run ends ``SIGNOFF FAIL``. The row is removed at
-commit a4cfd93. The main
+commit a4cfd93, and run C38 repeats the whole run without it. The main
 figures are given in the following table.
 
 ================================  ===========================================
@@ -99,6 +100,11 @@ mode on the routed top, and ``levels`` passes on the partition's run C30.
 The checks of run C31 on R4 pass again with the same figures, apart from
 the DRC markers in the unjudged rules (414,569 in C31).
 
+Run C38 repeats the whole run at commit a4cfd93, without the ``clocks``
+row. It passed every check up to ``drc`` as run C36 did, and was stopped at
+the end of the working session while the shift-mode audit was in its
+second pass, so it gives no verdict.
+
 Run C37 gives 0.58% (VDD, 4.09 mV) and 0.32% (VSS, 2.25 mV) of drop at the
 shift run's 88.2 mW, as run C32 did on R4.
 
@@ -117,12 +123,17 @@ top's cell area, 16 chains of 990 to 991 flops, channels of 4.32 um, skew
 stagger 436.3 ps at SS and 219.8 ps at FF, and a group 4 head-latch margin
 of +509.9 ps.
 
-5 Flat hold at the lockup latches: a trial
-==========================================
+5 Flat hold at the lockup latches: two trials
+=============================================
 
-A trial ECO (not adopted) padded each lockup latch input whose hold at FF
-in the flow's merged mode was under 12 ps with an ``HB1xp67`` beside the
-latch. The flow's merged mode reads 6.0 ps on ``g_lockup[11]``, the shift
+Both trials are options of the top's flow since commit becb786, unset on
+R5; with both unset the top rebuilt at 8 threads gives R5's final DEF byte
+for byte.
+
+Trial T10 (``LOCKUP_HOLD_MARGIN=12`` in the top's ``drt.tcl``, on the routed
+database of R4) padded each lockup latch input whose hold at FF in the
+flow's merged mode was under 12 ps with an ``HB1xp67`` beside the latch.
+The flow's merged mode reads 6.0 ps on ``g_lockup[11]``, the shift
 constraints of the top alone 4.5 ps, and flat timing -0.2 ps, so 12 ps in
 the flow would leave about 5 ps flat. It placed 25 buffers on 12 latches
 and brought the least margin to 12.6 ps, but setup at SS in func mode fell
@@ -134,9 +145,18 @@ changes no cell still leaves the nets that the repair unrouted (424 nets);
 the final stage then stops on the router violations, so that case cannot
 pass unseen.
 
-The lockup latches of the north partitions stand 80 to 110 um below their
-partitions' scan input pins, while the scan inputs enter on the south
-edge. Moved beside the pins, the latches would take the long wire on their
-input side, where it adds to hold, while the path through the transparent
-latch keeps its length. That needs a placement step and a new layout, and
-is not done.
+The scan inputs enter on the south edge, and global placement leaves the
+lockup latches of the north partitions' chains 80 to 110 um below their
+partitions' scan input pins (those of the south partitions stand at their
+pins). Trial T11 (``LOCKUP_GAP=3`` in the top's new ``dpl.tcl``, run at 4
+threads on R5's flow) moves every lockup latch 3 um off its partition's edge
+in front of the pin that it drives before detailed placement, so that the
+long wire lies on the latch's input side, where it adds to hold, while the
+path through the transparent latch keeps its length. Before the ECO, setup
+was -0.9 ps and hold 0.0 ps, the ECO changed 5 cells, and the final layout
+has setup 0.0 ps at SS, hold +4.4 ps at FF, 3,408 hold buffers (1.90% of
+the cell area) and no router violation. Flat timing passes on it in every
+mode: hold +3.1 ps at FF in shift (``rx2_flit[70]``), +5.1 ps at FF in func
+and capture, and setup 0.0 ps. It is not the layout of record: a new
+layout needs the top's whole sign-off again, and the other checks of T11
+have not run.
