@@ -9,9 +9,10 @@
 # latch's input side, where it adds to hold, and the path through the
 # transparent latch keeps its length. With LOCKUP_GAP set, each latch goes
 # that many um off the partition's edge in front of the pin it drives, and
-# legalization takes it to the nearest free site. Unset, the latches stay
-# where global placement put them (layout R5); a trial with 3 um passed flat
-# timing (record "Runs R5, C36 to C38 and F7", section 5).
+# legalization takes it to the nearest free site. The top's settings give
+# 3 um (layout R6; a trial with 3 um passed flat timing, record "Runs R5,
+# C36 to C38 and F7", section 5). Unset, the latches stay where global
+# placement put them, as in layout R5.
 set block [ord::get_db_block]
 set moved 0
 

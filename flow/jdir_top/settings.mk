@@ -55,3 +55,11 @@ ROUTE_RESERVE := M2-M7 0.25 M4 0.20 M6 0.20
 # scan inputs into the lockup latches missed hold by up to 10.2 ps at FF on
 # the extracted wires.
 HOLD_MARGIN := 10
+
+# ---------------------------------------------------------------- lockup latches
+# Each lockup latch of a partition chain goes this many um off the
+# partition's edge in front of the scan input pin that it drives (dpl.tcl).
+# Where global placement left them, 80 to 110 um below the north partitions'
+# pins, flat timing missed hold by 0.2 ps at FF in shift mode (run F7); with
+# 3 um it passed by 3.1 ps (trial T11).
+LOCKUP_GAP := 3
