@@ -130,6 +130,19 @@ if {[info exists ::env(ECO_SLEW_MARGIN)]} {
   set slew_margin $::env(ECO_SLEW_MARGIN)
 }
 
+# Setup is repaired to a margin (ECO_SETUP_MARGIN ps at SS) wherever it
+# falls short of it. The router's extraction splits a long straight wire
+# into many short pieces, while sign-off's puts the wire's capacitance at
+# the far end of one resistor, so sign-off reads the paths on the long port
+# wires over the north partitions later. On layout R6, read with sign-off's
+# own parasitics in the router, setup was up to 10.1 ps worse than on the
+# router's extraction (tx2_credit: +6.2 ps against -2.2 ps), and up to
+# 16.5 ps better on other paths. Unset, the margin is 2 ps.
+set setup_margin 2
+if {[info exists ::env(ECO_SETUP_MARGIN)]} {
+  set setup_margin $::env(ECO_SETUP_MARGIN)
+}
+
 # Routing the touched nets again changes their parasitics, so the ECO runs
 # up to ECO_ROUNDS rounds, until setup, hold and slew are met on the
 # extracted wires. In the first layout of the M7 pairs one round left setup
@@ -235,16 +248,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   if {$hold_before < 0} {
     repair_timing -hold -hold_margin 2
   }
-  if {[worst_setup] < 0} {
-    repair_timing -setup -setup_margin 2
+  if {[worst_setup] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
   }
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   if {[worst_hold] < 0} {
     repair_timing -hold -hold_margin 2
   }
   if {$lockup_margin ne ""} {
-    if {[pad_lockup_inputs $lockup_margin $lockup_buffer] > 0 && [worst_setup] < 0} {
-      repair_timing -setup -setup_margin 2 -skip_buffer_removal
+    if {[pad_lockup_inputs $lockup_margin $lockup_buffer] > 0 && [worst_setup] < $setup_margin} {
+      repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
     }
   }
   detailed_placement

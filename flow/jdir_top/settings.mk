@@ -56,6 +56,12 @@ ROUTE_RESERVE := M2-M7 0.25 M4 0.20 M6 0.20
 # the extracted wires.
 HOLD_MARGIN := 10
 
+# The ECO after detailed routing repairs setup to 12 ps at SS. Sign-off's
+# extraction reads the long port wires over the north partitions up to
+# 10.1 ps slower than the router's (drt.tcl); with the former 2 ps, layout
+# R6 missed setup in sign-off by 2.4 ps on tx2_credit (run C39).
+ECO_SETUP_MARGIN := 12
+
 # ---------------------------------------------------------------- lockup latches
 # Each lockup latch of a partition chain goes this many um off the
 # partition's edge in front of the scan input pin that it drives (dpl.tcl).
