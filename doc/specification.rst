@@ -1026,12 +1026,12 @@ The following faults and misses are known from runs and stay open.
   port of the RTL shows, a line hit and a line way choice that need a stale
   line entry, and an ECC correction of a bit that error injection never
   flips. They are argued, not proved, unreachable.
-- Global routing of the top ends with 1,220 tracks of overflow, one or two
-  a gcell around the center of the spine (run R4). Detailed routing is
+- Global routing of the top ends with 105 tracks of overflow in 95 gcells
+  (layouts R6 and R7; 1,220 tracks on R4 and R5). Detailed routing is
   clean.
 - The stagger step at FF is about 239 ps in the routed top against the
-  258.7 ps derived in section 6.4, so the gaps between groups keep 19.8 to
-  26.3 ps above 200 ps at FF (run K5).
+  258.7 ps derived in section 6.4, so the gaps between groups keep about
+  20 ps above 200 ps at FF (220.6 ps at the least, run K8).
 - The top's grid meets its 1.8% share at the workload's 428.9 mW only with
   its current fed along the whole of each pad (1.674% VDD, 1.375% VSS, run
   C25). With three feed points a strap under each pad, 6 um apart, the same
@@ -1039,9 +1039,24 @@ The following faults and misses are known from runs and stay open.
   block whose 87.9 mW enter at the middle of its M6 supply pins, so the drop
   gathers on the partitions' center lines; the partitions' own grids spread
   that current in the layout, which the top's analysis does not see.
-- Flat timing misses hold by 0.2 ps at FF in shift mode, from ``scan_in[27]``
-  into the lockup latch ``g_lockup[11]`` (runs F6 on R4 and F7 on R5). The
-  post-route ECO keeps 2 ps of hold margin, and flat timing reads this path
-  a few ps worse than the top alone. Padding the lockup inputs in the ECO
-  costs as much setup at SS in func mode, since the latches borrow there,
-  and a trial lost 19.5 ps (record "Runs R5, C36 to C38 and F7", section 5).
+- Flat timing missed hold at FF in shift mode by 0.2 ps, from
+  ``scan_in[27]`` into the lockup latch ``g_lockup[11]``, while global
+  placement left the north partitions' lockup latches 80 to 110 um below
+  their pins (runs F6 and F7). With the latches beside the pins it passes
+  (runs F8 and F9), but its least hold slack, +3.1 ps at FF in shift mode
+  from ``rx2_flit[70]``, is a few ps only, and flat timing reads hold
+  through the partitions a few ps worse than the top alone.
+- The top's whole sign-off (run C43) times the partitions by their Liberty
+  views, not flat, which the project's flat timing check covers; traces
+  the partitions to their pins in LVS and takes the register files as
+  black boxes, as the kit has no LVS deck; counts the partitions' and
+  register files' power at the figures it is given, so power and drop are
+  estimates; leaves glitch power out, since activity comes from a run
+  without cell delays; runs its DRC deck on 360 of the die's 1,800
+  windows; reads one set of RC rules at the slow and the fast corner; and
+  times paths through the register files by their typical-only views.
+- The top's ECO repairs setup to 12 ps, since sign-off's extraction reads
+  the long port wires over the north partitions up to 10.1 ps slower than
+  the router's (run C39 missed by 2.4 ps on ``tx2_credit`` with 2 ps). The
+  10.1 ps is the largest difference measured on one layout, not a bound
+  (record "Runs R6, R7, C39 to C44, F8, F9 and K7 to K9", section 2).

@@ -92,6 +92,20 @@ C37     6310dd5     jdir_top   shift power, IR    --        --           --     
 C38     a4cfd93     jdir_top   whole sign-off     --        --           --         --        --     --              no result: stopped in the shift audit
 T10     becb786*    jdir_top   final (routed)     -19.5     --           0.0 (FF)   --        --     --              trial on R4: lockup inputs padded to 12.6 ps
 T11     becb786*    jdir_top   final, flat        0.0       0            +4.4 (FF)  --        0      --              trial: lockups beside partition pins; flat passes
+R6      d1f164c     jdir_top   final (routed)     0.0       0            +4.4 (FF)  105       0      84,338, 74.5%   lockup latches at the pins, ``signoff-r6.rst``
+F8      d1f164c     jdir_top   flat timing        0.0       0            +3.1 (FF)  --        --     --              R6 layout: passes in every mode
+C39     d1f164c     jdir_top   whole sign-off     -2.4      --           +4.6 (FF)  --        0      --              29 pass; slack misses on tx2_credit
+K7      f8632ab     both       CI rehearsal       --        --           +513.5     --        --     --              40 pass, 0 fail, 80 min; R6 layout
+T12     e06491c     jdir_top   slack, parasitics  --        --           +4.6 (FF)  --        --     --              ECO setup margin 12 ps: 72 of 72, tx2_credit +6.6 ps
+R7      e06491c     jdir_top   final (routed)     0.0       0            +4.4 (FF)  105       0      84,338, 74.5%   ECO setup margin 12 ps, 28 cells changed
+C40     e06491c     jdir_top   whole sign-off     --        --           --         --        --     --              no result: cut off by a machine shutdown
+C41     e06491c     jdir_top   shift power, IR    --        --           --         --        --     --              R7 layout: IR 0.562% VDD, 0.336% VSS at 88.09 mW
+F9      e06491c     jdir_top   flat timing        0.0       0            +3.1 (FF)  --        --     --              R7 layout: as F8
+K8      e06491c     both       CI rehearsal       --        --           +513.5     --        --     --              40 pass, 0 fail, 71 min; R7 layout
+C42     e06491c     jdir_bank  whole sign-off     +29.8     0            +6.8 (FF)  --        0      --              SIGNOFF PASS, 27 passed, 20 min
+K9      e06491c     both       CI rehearsal       --        --           +513.5     --        --     --              40 pass, 0 fail, 36 min, beside C43
+C43     e06491c     jdir_top   whole sign-off     0.0       0            +4.6 (FF)  --        0      --              SIGNOFF PASS, 30 passed, 73 min, ``signoff-r6.rst``
+C44     e06491c     jdir_top   shift power, IR    --        --           --         --        --     --              R7 rebuilt: IR 0.562% VDD, 0.336% VSS at 88.09 mW, as C41
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -115,3 +129,10 @@ but for the skew of group 0 at SS (24.9 ps against 25.0 ps). A star on
 T10 and T11 marks the options of commit becb786 set (``LOCKUP_HOLD_MARGIN=12``
 and ``LOCKUP_GAP=3``, the latter at 4 threads); T11's hold of +3.1 ps is
 that of flat timing, in the note.
+
+Runs R6 to C44 are recorded in ``signoff-r6.rst``. T12, C40, C41 and F9
+ran in a second checkout of commit e06491c, whose build at 8 threads gave
+the final DEF and netlist of R7 byte for byte; a machine shutdown then
+emptied every build folder, and C42 to C44 and K9 ran on the working build
+made again from nothing at e06491c, which gave R7 once more. The hold of
+T12, C39 and C43 is sign-off's, at FF over every mode.
