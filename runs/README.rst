@@ -106,6 +106,7 @@ C42     e06491c     jdir_bank  whole sign-off     +29.8     0            +6.8 (F
 K9      e06491c     both       CI rehearsal       --        --           +513.5     --        --     --              40 pass, 0 fail, 36 min, beside C43
 C43     e06491c     jdir_top   whole sign-off     0.0       0            +4.6 (FF)  --        0      --              SIGNOFF PASS, 30 passed, 73 min, ``signoff-r6.rst``
 C44     e06491c     jdir_top   shift power, IR    --        --           --         --        --     --              R7 rebuilt: IR 0.562% VDD, 0.336% VSS at 88.09 mW, as C41
+C45     e06491c     jdir_bank  shift power, IR    --        --           --         --        --     --              IR 0.031% VDD, 0.035% VSS at 17.28 mW, as C8
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -130,9 +131,9 @@ T10 and T11 marks the options of commit becb786 set (``LOCKUP_HOLD_MARGIN=12``
 and ``LOCKUP_GAP=3``, the latter at 4 threads); T11's hold of +3.1 ps is
 that of flat timing, in the note.
 
-Runs R6 to C44 are recorded in ``signoff-r6.rst``. T12, C40, C41 and F9
+Runs R6 to C45 are recorded in ``signoff-r6.rst``. T12, C40, C41 and F9
 ran in a second checkout of commit e06491c, whose build at 8 threads gave
 the final DEF and netlist of R7 byte for byte; a machine shutdown then
-emptied every build folder, and C42 to C44 and K9 ran on the working build
+emptied every build folder, and C42 to C45 and K9 ran on the working build
 made again from nothing at e06491c, which gave R7 once more. The hold of
 T12, C39 and C43 is sign-off's, at FF over every mode.

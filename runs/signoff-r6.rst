@@ -1,9 +1,9 @@
 .. ===========================================================================
-.. signoff-r6.rst : lockup latches at the pins, ECO setup margin, whole sign-off
+.. signoff-r6.rst : lockup latches at the pins, ECO setup margin, sign-off
 .. ===========================================================================
 
 ======================================================================
-Runs R6, R7, C39 to C44, F8, F9 and K7 to K9: the top's whole sign-off
+Runs R6, R7, C39 to C45, F8, F9 and K7 to K9: the top's whole sign-off
 ======================================================================
 
 1 Layout R6
@@ -87,17 +87,19 @@ K8      ``.ci/run`` on a clean clone of commit e06491c                          
 C42     ``signoff run signoff/jdir_bank.toml -j 7 --record``                    jdir_bank
 C43     ``signoff run signoff/jdir_top.toml -j 12 --record``                    jdir_top
 C44     ``signoff run signoff/jdir_top_shift.toml --only power,ir -j 4``        jdir_top
+C45     ``signoff run signoff/jdir_bank_shift.toml --only power,ir -j 4``       jdir_bank
 K9      ``.ci/run`` on a clean clone of commit e06491c                          both
 ======  ======================================================================  ===========
 
-Runs C39, F8 and K7 ran on R6, the others on R7. T12, C40, C41 and F9 ran
-in a second checkout of commit e06491c, C42 to C44 in the working build
-made again from nothing at that commit, and K9 in a clean clone. Run C40 passed every check that
-had ended, ``slack`` (72 of 72), ``lvs``, ``ir`` and ``drc`` among them,
-and was cut off with its three timing audits running by a machine
-shutdown, so it gives no verdict; the shutdown also emptied the build
-folders, and runs C42 and C43 repeat the partition's and the top's whole
-runs on the build made again, with C44 for the shift run's drop.
+Runs C39, F8 and K7 ran on R6, the others on R7. T12, C40, C41 and F9 ran in
+a second checkout of commit e06491c, C42 to C45 in the working build made
+again from nothing at that commit, and K9 in a clean clone. Run C40 passed
+every check that had ended, ``slack`` (72 of 72), ``lvs``, ``ir`` and
+``drc`` among them, and was cut off with its three timing audits running by
+a machine shutdown, so it gives no verdict; the shutdown also emptied the
+build folders, and runs C42 and C43 repeat the partition's and the top's
+whole runs on the build made again, with C44 and C45 for the shift run's
+drop.
 
 5 Results
 =========
@@ -194,7 +196,9 @@ as offset, are not held to the mean clock arrival.
 
 Runs C41 and C44, on R7 in the second checkout and on the build made again,
 give the same drop at the shift run's 88.09 mW: 0.562% VDD (3.93 mV, at an
-output buffer of the spine) and 0.336% VSS (2.35 mV).
+output buffer of the spine) and 0.336% VSS (2.35 mV). Run C45 gives the
+partition's drop at its shift run's 17.28 mW: 0.031% VDD and 0.035% VSS
+(0.243 mV), as run C8 did.
 
 Run F9 repeats F8 exactly on R7, and the CI rehearsal K9 repeats it again:
 setup 0.0 ps in every mode, hold +3.1 ps at FF in shift mode and +5.1 ps
