@@ -107,6 +107,7 @@ K9      e06491c     both       CI rehearsal       --        --           +513.5 
 C43     e06491c     jdir_top   whole sign-off     0.0       0            +4.6 (FF)  --        0      --              SIGNOFF PASS, 30 passed, 73 min, ``signoff-r6.rst``
 C44     e06491c     jdir_top   shift power, IR    --        --           --         --        --     --              R7 rebuilt: IR 0.562% VDD, 0.336% VSS at 88.09 mW, as C41
 C45     e06491c     jdir_bank  shift power, IR    --        --           --         --        --     --              IR 0.031% VDD, 0.035% VSS at 17.28 mW, as C8
+K10     bfbed7d     both       CI rehearsal       --        --           +513.5     --        --     --              40 pass, 0 fail, 38 min; R7 layout, as K9
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
