@@ -1059,4 +1059,4 @@ The following faults and misses are known from runs and stay open.
   the long port wires over the north partitions up to 10.1 ps slower than
   the router's (run C39 missed by 2.4 ps on ``tx2_credit`` with 2 ps). The
   10.1 ps is the largest difference measured on one layout, not a bound
-  (record "Runs R6, R7, C39 to C44, F8, F9 and K7 to K9", section 2).
+  (record "Runs R6, R7, C39 to C45, F8, F9 and K7 to K9", section 2).
