@@ -8,8 +8,8 @@ cells = 140000
 
 [limits]
 # 3% at 1.25 times the workload power is 2.4% at the workload power.
-# The partition's share is 0.6%, the top's grid takes 1.8%.
-ir_drop_pct = 0.6
+# The partition's share is 0.5%, the top's grid takes 1.9%.
+ir_drop_pct = 0.5
 
 [routing]
 top_layer        = "M6"
@@ -28,3 +28,9 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 5.0
 uncertainty_ns = [0.010, 0.150]
+
+# Outline at RTL freeze: the routed partition of 29,150.7 um2 at 61.9%
+# utilization against the 63% target. Reshaping keeps the area.
+[[goal]]
+figure = "die_area_um2"
+max    = 29200

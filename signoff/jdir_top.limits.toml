@@ -8,8 +8,8 @@ cells = 62000
 
 [limits]
 # 3% at 1.25 times the workload power is 2.4% at the workload power.
-# The top's grid takes 1.8%, each partition 0.6%.
-ir_drop_pct = 1.8
+# The top's grid takes 1.9%, each partition 0.5%.
+ir_drop_pct = 1.9
 
 [routing]
 top_layer        = "M7"
@@ -73,3 +73,10 @@ output_pct = [0, 40]
 figure = "lookups_per_kcycle_per_subbank"
 value  = "bench_lookups_per_kcycle / bench_subbanks"
 min    = 950
+
+# Outline at RTL freeze: four partitions of at most 29,200 um2, the spine
+# of the routed layout at the freeze (111.78 um) and the 4.32 um channel,
+# on a die of about 1.6:1 (about 537 x 337 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 183000
