@@ -22,13 +22,16 @@ import tomllib
 from pathlib import Path
 
 # ---------------------------------------------------------------- targets
-# Implementation targets of the Jacobsite-DIR specification, section 10.3, and
-# the chains of each group, section 8.2. The top has no utilization target of
-# its own, so it is held to the flow's TARGET_UTILIZATION.
+# Implementation targets of the Jacobsite-DIR specification, section 10.3,
+# the chains of each group, section 8.2, and the die's shape, section 9. The
+# top has no utilization target of its own, so it is held to the flow's
+# TARGET_UTILIZATION.
 CHAIN_BALANCE = 0.05          # longest over shortest chain of a group, less one
 CHAIN_MAX_FLOPS = 1100
 CHAINS = {"jdir_bank": 12, "jdir_top": 16}
 PARTITION_UTILIZATION = 0.63  # cells, taps and macros over the core, final layout
+UTILIZATION_TOLERANCE = 0.02  # either side of the partition's target
+DIE_ASPECT = (1.52, 1.68)     # top's die, width over height
 CHANNEL_MAX_UM = 12.0
 CLOCK_PIN_TOLERANCE = 0.01    # share of the edge length
 EDGE_TOLERANCE_UM = 0.5       # a pin this close to an edge lies on it
@@ -223,14 +226,30 @@ def utilization(report, design, macros, site_height, settings, level):
         used += width * height
     share = used / core
     if level == "jdir_bank":
-        target, source = PARTITION_UTILIZATION, "specification"
+        target = PARTITION_UTILIZATION
+        passed = abs(share - target) <= UTILIZATION_TOLERANCE + 1e-9
+        goal = f"specification target {100 * target:.0f}% within {100 * UTILIZATION_TOLERANCE:.0f} points"
     else:
         if not settings.get("TARGET_UTILIZATION"):
             raise CheckError("the settings give no TARGET_UTILIZATION")
-        target, source = float(settings["TARGET_UTILIZATION"]), "flow"
-    report.item("utilization", share <= target,
-                f"{100 * share:.1f}% of a {right - left:.1f} x {top - bottom:.1f} um core, "
-                f"{source} target {100 * target:.0f}%" + (f", {fill} filler{'s' if fill > 1 else ''} left out" if fill else ""))
+        target = float(settings["TARGET_UTILIZATION"])
+        passed = share <= target
+        goal = f"flow target at most {100 * target:.0f}%"
+    report.item("utilization", passed,
+                f"{100 * share:.1f}% of a {right - left:.1f} x {top - bottom:.1f} um core, {goal}"
+                + (f", {fill} filler{'s' if fill > 1 else ''} left out" if fill else ""))
+
+
+def die_aspect(report, design):
+    x0, y0, x1, y1 = design["die"]
+    width, height = x1 - x0, y1 - y0
+    if width <= 0 or height <= 0:
+        raise CheckError(f"the die of {width} x {height} um is empty")
+    aspect = width / height
+    low, high = DIE_ASPECT
+    report.item("aspect", low <= aspect <= high,
+                f"die {width:.3f} x {height:.3f} um, {aspect:.3f}:1 (specification {low:.2f} to {high:.2f}), "
+                f"{width * height:,.0f} um2")
 
 
 def macro_legality(report, design, macros):
@@ -512,6 +531,7 @@ def main():
         pin_sides(report, design, args.level)
         orientations(report, design, macros, args.level)
         if args.level == "jdir_top":
+            die_aspect(report, design)
             channels(report, design, macros)
         macro_legality(report, design, macros)
         chains(report, design, settings, args.level)

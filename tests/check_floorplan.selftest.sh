@@ -41,12 +41,13 @@ done
 
 # ---------------------------------------------------------------- final layout
 # Fillers fill what is free, so a filler in place of the third SRAM must
-# bring utilization under the target
+# bring utilization from 77.1% down to 51.4%, which is under the target's
+# band and fails too
 sed 's/- u_sram_full fakeram_256x64 /- u_fill FILLER_SPACER /' tests/cases/floorplan_bad.def >"$work/filled.def"
 python3 tests/check_floorplan.py jdir_bank --def "$work/filled.def" "${lefs[@]}" --lef tests/cases/floorplan_spacer.lef \
   --settings tests/cases/floorplan_bad.mk >"$work/filled.log" 2>&1
-if ! grep -q "^PASS  utilization .*, 1 filler left out" "$work/filled.log"; then
-  echo "selftest FAIL: a filler counted as used area"
+if ! grep -q "^FAIL  utilization .*51.4% .*, 1 filler left out" "$work/filled.log"; then
+  echo "selftest FAIL: a filler counted as used area, or 51.4% passed"
   status=1
 fi
 
@@ -59,8 +60,11 @@ for item in chains/length chains/balance; do
     status=1
   fi
 done
+# The chain cases stand on a sparse core, so only their chain items count
 python3 tests/cases/chains_def.py 1050,1050,1050,1050,1050,1050,1050,1050,1050,1050,1050,1100 >"$work/full.def"
-if ! check "$work/full.def" "$work/full.log"; then
+check "$work/full.def" "$work/full.log"
+if grep -q "^FAIL  chains/" "$work/full.log" || ! grep -q "^PASS  chains/balance " "$work/full.log" \
+   || ! grep -q "^PASS  chains/length " "$work/full.log"; then
   echo "selftest FAIL: chains of 1,050 and 1,100 flops failed"
   grep "^FAIL" "$work/full.log"
   status=1
@@ -81,6 +85,18 @@ sed 's/u_bank1 jdir_bank + FIXED ( 267696/u_bank1 jdir_bank + FIXED ( 251856/' \
 top_check "$work/top_good.def" "$work/top_good.log"
 if ! grep -q "^PASS  channels .*u_bank0-u_bank1 4.32 um" "$work/top_good.log"; then
   echo "selftest FAIL: a channel of 4.32 um did not pass"
+  status=1
+fi
+
+# A die of 1.536:1 passes the aspect ratio, one of 1.41:1 fails it
+if ! grep -q "^PASS  aspect .* 1.536:1" "$work/top_good.log"; then
+  echo "selftest FAIL: a die of 1.536:1 did not pass"
+  status=1
+fi
+sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 499392 353700 ) ;/' "$work/top_good.def" >"$work/top_square.def"
+top_check "$work/top_square.def" "$work/top_square.log"
+if ! grep -q "^FAIL  aspect .* 1.412:1" "$work/top_square.log"; then
+  echo "selftest FAIL: a die of 1.412:1 did not fail"
   status=1
 fi
 
