@@ -106,6 +106,10 @@ read_constraints_after_tree
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+if {[restore_port_buffers] > 0} {
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 5
 
 detailed_placement

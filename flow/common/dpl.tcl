@@ -16,6 +16,10 @@ foreach blockage [$block getBlockages] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+if {[restore_port_buffers] > 0} {
+  repair_timing -setup -skip_buffer_removal
+}
 
 detailed_placement
 optimize_mirroring

@@ -10,3 +10,7 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell $::env(PORT_BUFFER)
 repair_design
 repair_timing -setup
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+if {[restore_port_buffers] > 0} {
+  repair_timing -setup -skip_buffer_removal
+}

@@ -37,6 +37,10 @@ if {[info exists ::env(HOLD_MARGIN)]} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+if {[restore_port_buffers] > 0} {
+  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

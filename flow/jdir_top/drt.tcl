@@ -249,7 +249,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     repair_timing -hold -hold_margin 2
   }
   if {[worst_setup] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
+    repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   }
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
   if {[worst_hold] < 0} {
