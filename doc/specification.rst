@@ -253,8 +253,8 @@ Line store, 1 way a macro   ``fakeram_256x64``      2             16     16.72 x
 Outstanding table (top)     ``fakeregfile_128x64``  --            2      8.36 x 33.60     280.9
 ==========================  ======================  ============  =====  ===============  ==========
 
-A partition at 2 sub-banks holds 4 x 1,404.5 + 4 x 702.2 = 8,427 um2 of
-SRAM, which section 9 rounds to 8,430 um2.
+A partition at 2 sub-banks holds 4 x 1,404.5 + 4 x 702.2 = 8,426.9 um2 of
+SRAM (section 9.1).
 
 4.2 Entry formats
 -----------------
@@ -498,8 +498,12 @@ with ``rst_n`` before traffic, because shift has loaded arbitrary state.
 takes ``shift_clk`` directly, and groups 1 to 4 (``u_bank0`` to ``u_bank3``)
 take taps of a delay chain. The requirement is that the earliest shift edge
 of group k + 1 arrives at least 200 ps after the latest of group k, at SS and
-at FF. With about 40 ps of shift skew within a group at FF (estimate, checked
-by the stagger script), each step must be at least 240 ps at FF.
+at FF, also with the 5% OCV derate applied against the gap: the latest edge
+of group k late and the earliest edge of group k + 1 early, on the parts of
+their clock paths below the pin where the two paths part. About 40 ps of
+shift skew within a group at FF (estimate, checked by the stagger script)
+and about 40 ps that the derate takes at FF (measured on the routed top)
+make each step at least 280 ps at FF.
 
 The rising delays of the candidate cells are given in the following table,
 read from the ASAP7 RVT INVBUF Liberty at SS (0.63 V, 100 C) and FF (0.77 V,
@@ -523,10 +527,12 @@ Inside a chain a ``BUFx2`` sees edges of about 6 ps at FF, far below 20 ps,
 and is about 30% faster than its 20 ps figure. A step sized on the 20 ps
 figure (15 cells) would come to only 184 ps at FF. The SS to FF ratio inside
 a chain is 2.03 to 2.16 for these cells. The hold margin of group 4 at SS is
-largest when the FF step is closest to 240 ps, so the step uses ``BUFx2``,
-which has the lowest ratio and the finest grain. It has 21 cells (three
-``jdir_clock_delay`` stages of seven). Twenty would leave 6 ps above 240 ps,
-and the 21st cell adds 12 ps at FF for 100 ps over four steps at SS.
+largest when the FF step is closest to its bound, so the step uses
+``BUFx2``, which has the lowest ratio and the finest grain. It has 24 cells
+(three ``jdir_clock_delay`` stages of eight). The first layouts had 21 cells
+a step, sized for 240 ps without the derate, and their least FF gap was
+220.6 ps underived but 174.5 ps with the derate (run T22 on layout R7), so
+three cells were added to each step, about 35 ps at FF and 75 ps at SS.
 
 The chain's cells are placed as fixed, abutted columns beside the
 multiplexers, so that each cell drives no more than about 0.3 fF of wire.
@@ -538,33 +544,35 @@ edge.
 ==============================================================  ============  ============
 Quantity                                                        FF (ps)       SS (ps)
 ==============================================================  ============  ============
-One step, 21 ``BUFx2`` with the multiplexer input at its tap    258.7         525.3
+One step, 24 ``BUFx2`` with the multiplexer input at its tap    295.3         600.3
 Shift skew within a group                                       40            60
-Gap between groups (step less skew)                             218.7         465.3
-Four steps (group 4 behind group 0)                             1,038         2,103
+Gap between groups (step less skew)                             255.3         540.3
+Four steps (group 4 behind group 0)                             1,181         2,401
 Latch opens, half of the 5.0 ns period                                        2,500
+Group 0 tree to the latch (run K9)                                            +470
 ``DLLx1`` clock to Q (latch opens)                                            +53.4
-Four steps                                                                    -2,103
+Four steps                                                                    -2,401
+Partition's tree to its first flop (layout R10)                               -208
 Skew within group 4                                                           -60
 ``SDFHx1`` SI hold                                                            -8.0
 Hold uncertainty                                                              -10
-Hold margin at group 4's first flop                                           372
-Hold margin with 5% OCV on the chain (-105)                                   267
-Hold margin at 0.5 fF of wire a cell (four steps 2,205), OCV                  160
+Hold margin at group 4's first flop                                           336
+Hold margin with 5% OCV on the chain and both trees (-154)                    182
 ==============================================================  ============  ============
 
 The latch and flop figures are read from the ASAP7 RVT SEQ Liberty at 20 ps
-slew and 1.44 fF. Every figure in this table is a calculation from the
-Liberty tables. The stagger script measures the arrivals on the routed
+slew and 1.44 fF. The two tree figures are measured on the routed layouts,
+and the others are calculations from the Liberty tables. The stagger script
+measures the arrivals and the gaps with and without the derate on the routed
 database at SS and FF, and sign-off checks shift hold at group 4's first
-flops at every layout. Note that the FF gap stays at 200 ps or more only while
-the skew within a group stays below 58 ps at FF.
+flops at every layout.
 
 Each chain tail drives its ``scan_out`` pin directly and launches k steps
-after group 0. A group 4 tail launches about 2.25 ns after the group 0 edge
-at SS (four steps, skew and 86 ps from clock to QN). Of the 3.0 ns that the
-output budget leaves, about 0.6 ns then remain for the route to the south
-edge after the 150 ps setup uncertainty.
+after group 0. A group 4 tail launches about 2.75 ns after the group 0 edge
+at SS (four steps, the partition's tree, skew and 86 ps from clock to QN).
+Of the 3.0 ns that the output budget leaves, about 0.1 ns then remain for
+the route to the south edge after the 150 ps setup uncertainty, which the
+routed top's output slack in shift mode shows (section 12).
 
 
 7 Resets
@@ -692,80 +700,127 @@ design and are listed as allowed latches.
 9 Floorplan
 ===========
 
-Every size in this section is a first estimate. The outline is fixed at RTL
-freeze from the measured areas of the first synthesis and layout.
+The block is a die of 538.272 x 336.420 um (1.60:1). Four partitions stand
+two by two about a spine that runs the full width, the south pair mirrored
+about the x axis so that every partition's pins face the spine. The spine
+holds the top's logic, its two register files and the pass-through flops,
+which sit at the center next to ``jdir_clock_control``. The sizes below are
+derived from the synthesized areas and the data flow. The outlines of
+earlier layouts are given in section 9.6.
 
 9.1 Partition
 -------------
 
-Utilization is measured on the final partition layout, with scan, clock
-tree, hold and repair cells, which add 10 to 25% to the synthesized cell
-area. The partition area is derived in the following table.
+The partition area follows from its cells and SRAMs at the 63% utilization
+target of section 10.3, measured on the final layout. Scan, the clock tree,
+hold buffers and repair grow the synthesized cell area by the growth factor
+measured on the first routed layouts, and the taps add 1.5%. The derivation
+is given in the following table.
 
 ==============================================  ==============================
 Quantity                                        Value
 ==============================================  ==============================
-SRAM area (section 4.1)                         8,430 um2
-Synthesized cells                               8,500 um2 (estimate)
-Cells after 10% to 25% growth                   9,350 to 10,625 um2
-Cells and SRAM                                  17,780 to 19,055 um2
-Core area at 63%, upper end                     30,250 um2
-Core area with the SRAM keep-outs, rounded      31,000 um2
-Partition outline                               257 x 122 um
+SRAMs, 4 x 16.72 x 84 um and 4 x 16.72 x 42 um  8,426.9 um2
+Synthesized cells                               7,711.5 um2
+Cells after growth (1.24) and taps (1.5%)       9,705.7 um2
+Cells and SRAMs                                 18,132.5 um2
+Core at 63%                                     28,781.8 um2
+Core height, SRAM column and pipeline strip     109.08 um
+Core width                                      263.86 um
+Partition outline, on the 0.432 um and 1.08 um  264.816 x 110.160 um
+steps with 0.432 um and 0.54 um margins
+Partition area (ceiling 29,200 um2)             29,172.1 um2
 ==============================================  ==============================
 
-The outline follows from the die's shape. With two partitions in a row, a
-12 um channel between them and an 80 um spine between the rows, a 1.62:1 die
-needs 2w + 12 = 1.62 (2h + 80), that is w = 1.62 h + 58.8. With w h = 31,000
-this gives h = 122 um and w = 257 um.
+The height is set by the data flow of a sub-bank, and the width then by the
+area. Each sub-bank takes one half of the partition, 132.4 um wide. Its four
+SRAMs stand upright against the partition's far edge in three columns: the
+two region SRAMs, then the two line SRAMs one above the other, so that every
+column is 84 um high. The columns are R0 in the east half and MY in the west
+half, and each column's pin edge faces a 27.3 um strip of logic (a third of
+what the three columns leave of the half core's 131.98 um). The
+sub-bank's pipeline takes the strips and the 25.1 um of rows between the
+columns and the spine edge, where its request and response ports leave the
+partition. A lower partition leaves less than 25 um of rows under the
+columns, and a taller one, at the same area, gives a die nearer 1.4:1.
 
-Each sub-bank takes one half of its partition. Its four SRAMs stand upright
-(R0 in the west half, MY in the east half) against the partition's far edge
-in three columns: the two region SRAMs, then the two line SRAMs one above the
-other. Every column is 84 um high, so 38 um of rows remain between the
-columns and the spine edge, and each column's pin edge faces a strip of
-logic. The pipeline lies between the SRAMs and the spine. The partition's
-clock pin is at the middle of its spine edge, and its other 512 pins are on
-that edge.
+The partition's 513 pins stand on its spine edge on M5, each on the free
+track nearest the logic that it serves. Sub-bank 0 takes the west half and
+sub-bank 1 the east half, and the clock pin is at the middle with the
+common controls beside it. At a 48 nm pitch the 264.8 um edge holds 5,517
+M5 tracks, of which the pins take 9.3%.
+
+Inside a partition, M5 straps at 1.35 um and M6 straps at 5.4 um reach the
+M1 and M2 rails, and M5 straps at 2.7 um run over every SRAM to reach its M4
+supply pins. The M6 supply pins span the partition's width, and
+the top joins them from M7.
 
 9.2 Die and spine
 -----------------
 
-The die is derived in the following table.
+The spine's height comes from its horizontal tracks and does not depend on
+the die's width. Beside the center the pass-through bus (1,088 bits) shares
+the M4 and M6 tracks with the ports of the two partitions on that side (2 x
+512), 2,112 nets in all. Only 52% of those tracks count for them, because the
+logic around the center takes the rest, which gives 0.52 x (1/0.048 +
+1/0.064) = 19.0 tracks a micron, or 111.4 um. The other needs are smaller:
+the pass-through pins of one side edge, on every second M4 and M6 track,
+take 59.7 um, and the top's cells, grown by a quarter and filling at most
+40% of the spine's rows, take 50.5 um.
+
+The die is derived in the following table. Edge margins of 2.16 um hold the
+pins outside the core.
 
 ==============================================  ==============================
 Quantity                                        Value
 ==============================================  ==============================
-Width, 2 x 257 + 12                             526 um
-Height, 2 x 122 + 80                            324 um
-Aspect ratio                                    1.62:1
-Spine height for the pass-through pins          60 um
-Spine height for the horizontal tracks          77 um
-Spine height used                               80 um
+Spine height, tracks, on two rows               111.78 um
+Channel between partitions                      4.32 um
+Width, 2 x 264.816 + 4.32 + 2 x 2.16            538.272 um
+Height, 2 x 110.16 + 111.78 + 2 x 2.16          336.420 um
+Aspect ratio (specified 1.52 to 1.68)           1.60:1
+Die area (ceiling 183,000 um2)                  181,085 um2
+Partitions' share of the die                    64%
 ==============================================  ==============================
 
-The partitions are placed two by two, and the south pair is mirrored about
-the x axis so that every partition's pins face the spine. The spine runs the
-full width and holds the top's logic, its two SRAMs and the pass-through
-flops, which sit at the center next to ``jdir_clock_control``.
+Since the spine's height is fixed, the aspect ratio can only be raised by
+wider and lower partitions at the same area. With a partition h high, the
+die is (2 x 29,172 / h + 8.64) / (2 h + 116.1), which gives 1.41:1 at
+118.8 um and 1.60:1 at 110.16 um.
 
-The spine height comes from two needs. The 1,088 pass-through pins of one
-side edge, on every second M4 (48 nm pitch) and M6 (64 nm pitch) track, take
-18.2 pins a micron, which is 60 um. Beside the center the bus shares the M4
-and M6 tracks with the pins of the two partitions on that side, 1,088 + 2 x
-513 = 2,114 nets. With M2 left to the cells and a quarter of M4 and M6 lost
-to vias, blockages and supply, 27.3 tracks a micron remain, which is 77 um.
-The pass-through bus and the crossbar compete for these tracks and for M7
-across half the width on each side of the center flops, which is the main
-routing risk of the top.
+9.3 Routes across the die
+-------------------------
 
-The north edge carries the flit channels, 1,576 pins, which need about 87 um
-of the 526 um edge on every second M5 and M7 track. The west and east edges
-carry ``pt_in`` and ``pt_out`` in the spine. The south edge carries the
-clocks, ``rst_n``, the test register ports and the 120 scan ports. The plain
-channels between partitions are at most 12 um wide.
+The channel between the two partitions of a row holds wires only: the
+clock and reset trunk in a 2.16 um lane, with a halo of 1.08 um against each
+partition, and the supply straps. ``clk``, ``shift_clk`` and ``rst_n`` enter
+at the south edge in the channel, and the trunk runs 112.3 um up the
+channel to the spine and 55.9 um more to the clock control at the spine's
+center, 168.2 um in all. The test register's
+ports stand beside the channel.
 
-9.3 Layers
+The pass-through bus enters on the west edge and leaves on the east edge in
+the spine, each bit at the same height on both edges, so that it runs
+straight through the flops at the center. The route from the core edge to
+the center flops is 267 um (247.5 um on the die of 1.41:1). Section 10.1 gives
+its budget, and the top is closed with the longer route (section 12 gives
+the run).
+
+The flit channels, 1,576 pins, stand on the north edge on every second M7
+track that the supply straps leave free, packed over 252 um at the middle of
+the edge, because the egress side (response buffers, arbiters and the
+outstanding table) is at the center of the spine. Each chiplet's ingress and
+egress channels take one eighth of that span, chiplet 0 at the west end. The
+wires run on M7 over the north partitions for 110.2 um down to the spine.
+
+The 128 scan ports of the 64 chains (section 8.2) are on the south edge. The top's 16 chains take stripes of
+the spine, half in each half of the die. Each chain of a partition enters
+through a lockup latch of the top, which is placed 3 um off the partition's
+edge in front of the partition's scan input pin. For the north partitions
+the scan input and output wires cross the south partitions and the spine on
+M7.
+
+9.4 Layers
 ----------
 
 Partitions route on M1 to M6, and the top routes signals on M1 to M7. Over a
@@ -773,80 +828,66 @@ partition the top has only M7, which is vertical, so the flit channels run
 from the north pins down to the spine on M7, and the scan and clock nets run
 up from the south edge the same way. M8 and M9 carry only power.
 
-9.4 Power grid
---------------
+9.5 Power grid and bumps
+------------------------
 
 The top's grid uses M9 and M8 straps, fed by bumps at 50 um pitch over the
 whole outline, VDD and VSS alternating in a checkerboard, each bump feeding
 the M9 straps under its pad. The grid of bumps is centered on the die and
-holds as many as have their whole 16 um pad inside it: 10 x 7, 35 VDD and
-35 VSS bumps, with a column over each partition column's center line. M8 and
-M9 carry only supply, in 2.0 um straps (their widest) eight times in a bump
-pitch, so that each 16 um pad covers two or three straps of its own net. The
-pad joins each of those straps along its whole length, and the sign-off
-drop check takes a feed point every 2 um along each, 840 a net. M7
-straps carry the supply down to each partition's M6. At the top a partition
-is a block whose current enters at the middle of each of its M6 supply
-pins, which span its width, so a VDD and a VSS strap of M7 stand either side
-of each partition column's center line, and the M7 pairs repeat 24 times
-between the two center lines (10.404 um). The register files sit on those
-center lines and get M5 and M6 straps of their own under the same M7
-pair. Inside a partition M5
-and M6 straps (5.4 um pitch) reach the M1 and M2 rails, and denser M5 straps
-(2.7 um pitch) run over every SRAM to reach its M4 supply pins. Full shift
-toggling lands on these SRAM-crowded partitions, where the straps compete
-with M5 and M6 routing.
+holds as many as have their whole 16 um pad inside it. The bump plan is
+given in the following table.
 
-9.5 Measured at the first placement
------------------------------------
+==============================================  ==============================
+Quantity                                        Value
+==============================================  ==============================
+Columns, (538.272 - 16) / 50 + 1                11
+Rows, (336.420 - 16) / 50 + 1                   7
+Bumps                                           39 VDD, 38 VSS
+First bump center                               19.14, 18.21 um
+Feed points, 2 um apart along each pad's straps 936 VDD, 912 VSS
+==============================================  ==============================
 
-The first placement of both levels at full size (runs P1 and P2 of the run
-table) replaced the estimates above with the figures of the following
-table. The outline is fixed at RTL freeze.
+M8 and M9 carry only supply, in 2.0 um straps eight times in a bump pitch
+(6.25 um), VSS 3.125 um beside VDD. The M9 straps are offset so that the
+center lines of three straps of a pad's own net lie under each pad, at
+-7.81, -1.56 and +4.69 um from a VDD pad's center and the mirror of that
+for VSS, so the outer strap has 1.19 um of its 2 um under the pad. The pad
+joins each of those straps along its whole length, and the sign-off drop
+check takes a feed point every 2 um along each, 24 a pad. M7 straps
+carry the supply down to each partition's M6. At the top a partition is a
+block whose current enters at the middle of each of its M6 supply pins, so a
+VDD and a VSS strap of M7 stand either side of each partition column's
+center line, and the M7 pairs repeat 24 times between the two center lines
+(11.214 um). The register files sit on those center lines and get M5 and M6
+straps of their own under the same M7 pair. Full shift toggling lands on
+the SRAM-crowded partitions, where the straps compete with M5 and M6
+routing.
 
-==================================  ==================  ======================
-Quantity                            Estimate            First placement
-==================================  ==================  ======================
-Partition synthesized cells         70,000              61,154 (7,486 um2)
-Partition outline                   257 x 122 um        244.08 x 117.72 um
-Partition growth factor             1.10 to 1.25        1.24 (measured 1.19 to a trial tree and hold repair)
-Top synthesized cells               31,000              64,843
-Spine height                        80 um               96.66 um
-Channel between partitions          at most 12 um       4.32 um
-Die                                 526 x 324 um        496.80 x 336.42 um (1.48:1)
-M5 strap pitch in a partition       5.4 um              1.35 um
-Bumps                               10 x 6              9 x 6 (27 VDD, 27 VSS)
-==================================  ==================  ======================
+9.6 Earlier outlines
+--------------------
 
-The spine is taller than planned because the pass-through bus and the
-partition pins need 60% of the M4 and M6 tracks across it: at 78 um global
-routing overflowed around the center. The die is therefore nearer 1.5:1
-than 1.6:1. The M5 straps of a partition were tightened to bring the
-estimated drop from 2.3% to about 1.0%, which is still above its 0.6%
-share.
+The first plan was a die of 526 x 324 um (1.62:1) with an 80 um spine. The
+first placement (runs P1 and P2) showed that the pass-through bus and the
+partition pins need a taller spine, and the outline fixed at RTL freeze
+(commit a0bd52a, runs R2 and R3) put the same partition area into a taller
+partition, which gave a die of 1.41:1, kept up to layout R7. The outlines
+are given in the following table.
 
-9.6 Outline at RTL freeze
--------------------------
+==================================  ==================  ==================  ==================
+Quantity                            First plan          1.41:1 (R7)         Reshaped
+==================================  ==================  ==================  ==================
+Partition outline                   257 x 122 um        245.376 x 118.8 um  264.816 x 110.16 um
+Spine height                        80 um               111.78 um           111.78 um
+Channel between partitions          12 um               4.32 um             4.32 um
+Die                                 526 x 324 um        499.392 x 353.7 um  538.272 x 336.42 um
+Aspect ratio                        1.62:1              1.41:1              1.60:1
+Bumps                               10 x 6              35 VDD, 35 VSS      39 VDD, 38 VSS
+==================================  ==================  ==================  ==================
 
-The RTL is frozen at commit a0bd52a, and it is unchanged since. Later RTL
-changes need a reason from a report, a review or a failing test. The
-outlines measured on the routed layouts at the freeze (runs R2 and R3 of the
-run table) are given in the following table.
-
-==================================  ======================================
-Quantity                            Routed layout
-==================================  ======================================
-Partition outline                   245.376 x 118.800 um
-Die                                 499.392 x 353.700 um (1.41:1)
-Spine height                        111.78 um
-Channel between partitions          4.32 um
-Bumps                               32 VDD and 31 VSS at 50 um
-==================================  ======================================
-
-The spine grew from the first placement because the pass-through bus and
-the partition pins are now planned on 52% of the M4 and M6 tracks across it,
-in place of 60%. With the other fixes of run R3 this brought global routing
-of the top from 11,415 to 528 tracks of overflow.
+The partition's synthesized cells came out at 7,711.5 um2, against the
+8,500 um2 estimate, and the top's at 64,843 cells against 31,000. The RTL is
+unchanged since the freeze; later RTL changes need a reason from a report,
+a review or a failing test.
 
 
 10 Budgets
@@ -870,7 +911,7 @@ Scan                       ``shift_g0``     40%           2.0 ns     shift
 =========================  ===============  ============  =========  ===================
 
 The pass-through paths are the tightest. An input leaves 0.909 - 0.455 -
-0.027 - 0.036 (``SDFHx1`` setup at SS) = 0.39 ns for the 263 um from the
+0.027 - 0.036 (``SDFHx1`` setup at SS) = 0.39 ns for the 267 um from the
 west edge to the center flops, plus their clock insertion delay. An output
 leaves 0.455 - 0.027 - 0.086 (clock to QN at SS) = 0.34 ns for the route to
 the east edge, less the insertion delay, which is kept short by placing the
@@ -886,11 +927,14 @@ Static IR drop is limited to 3% of the supply at 1.25 times the power of the
 full-rate lookup workload, and the same at 1.25 times a random-fill shift
 run. Static drop is linear in current, so the limit is 3% / 1.25 = 2.4% at
 the workload's own power. The drops of the two levels add, because the
-partition's grid is fed through the top's, so the 2.4% is shared as 1.8% for
-the top's grid (bumps to the partition's M6) and 0.6% inside a partition (M6
+partition's grid is fed through the top's, so the 2.4% is shared as 1.9% for
+the top's grid (bumps to the partition's M6) and 0.5% inside a partition (M6
 to the rails). The partition's share is the smaller one because its grid
 carries only its own current between the M7 straps above it, while the top's
-grid carries the current of the whole block from the bumps.
+grid carries the current of the whole block from the bumps. The first split,
+1.8% and 0.6%, was moved by 0.1% after the layouts of the die of 1.41:1
+dropped 0.265% in the partition (run C42) and 1.674% in the top's grid (run
+C43), or 1.863% with three feed points under each pad (run C24).
 
 The SRAM power used for IR is given in the following table. These figures
 are fixed values and not taken from the fakeram Liberty. The cells' power
@@ -917,12 +961,13 @@ Target                           Limit
 ===============================  ==================================================================
 SLVT cells                       At most 25% of the cells of each level
 Clock skew                       60 ps within each stagger group, 120 ps across all ``clk`` registers
-Shift stagger                    At least 200 ps between groups at SS and FF (section 6.4)
+Shift stagger                    At least 200 ps between groups at SS and FF, with and without 5% OCV (section 6.4)
 Hold buffers                     Under 7% of the cell area of each level
-Partition utilization            63%, cells and macros over the core, final layout
+Partition utilization            63% within 2 points, cells and macros over the core, final layout
 Channels between partitions      At most 12 um
+Die outline                      1.52:1 to 1.68:1 (section 9.2)
 Scan chains                      Within groups, balanced within 5%, at most 1,100 flops
-Static IR drop                   1.8% top grid, 0.6% partition, at workload power (section 10.2)
+Static IR drop                   1.9% top grid, 0.5% partition, at workload power (section 10.2)
 Sustained throughput             At least 950 lookups per 1,000 cycles in each sub-bank
 ===============================  ==================================================================
 
@@ -1012,7 +1057,7 @@ yet settled by a run.
 - The SS to FF delay ratio of buffers inside a chain is 2.03 to 2.16, more
   than the 1.8 to 2.0 assumed before this derivation.
 - The pass-through output path leaves about 0.34 ns, less the clock
-  insertion delay, for 263 um of route.
+  insertion delay, for 267 um of route.
 - The SRAM timing of cycle 6 rests on the typical-only fakeram Liberty.
 - The mixed run's u does not count the engine's read cycles (section 10.4).
 - Every cell count and area in sections 1 and 9 is an estimate until the

@@ -15,7 +15,7 @@ MACROS    := fakeram_256x128 fakeram_256x64
 # once set, freeze the outline in place of the derived one.
 TARGET_UTILIZATION := 0.63
 AREA_GROWTH        := 1.24
-ASPECT_RATIO       := 2.1
+ASPECT_RATIO       := 2.42
 DIE_WIDTH          :=
 DIE_HEIGHT         :=
 MAX_ROUTING_LAYER  := M6
