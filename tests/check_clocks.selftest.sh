@@ -41,7 +41,8 @@ expect() {
 
 # ---------------------------------------------------------------- top
 # The top may miss a limit of its own, so its cases are judged by the lines
-# that they change: the last stagger step at FF and the head-latch margin.
+# that they change: the last stagger step at FF, its derated gap at SS and
+# the head-latch margin.
 if [ "$CLOCKS_LEVEL" = jdir_top ]; then
   check "$CLOCKS_INPUT" "$work/good.log" FF
   expect "$work/good.log" "^CLOCKS PASS stagger FF, group 4 after group 3" "the last stagger step fails on the routed top"
@@ -60,11 +61,29 @@ if [ "$CLOCKS_LEVEL" = jdir_top ]; then
   expect "$work/fast.log" "^CLOCKS FAIL stagger FF, group 4 after group 3" "the fast step failed for another reason"
   rm -f "$work/fast.odb"
 
+  # A limit halfway between the last step's gap and its derated gap must
+  # fail the derated line alone.
+  check "$CLOCKS_INPUT" "$work/good_ss.log" SS
+  step="group 4 after group 3"
+  expect "$work/good_ss.log" "^CLOCKS PASS stagger derated SS, $step" "the derated last stagger step fails at SS on the routed top"
+  gap=$(sed -n "s/^CLOCKS PASS stagger SS, $step: \([0-9.]*\) ps.*/\1/p" "$work/good_ss.log")
+  derated=$(sed -n "s/^CLOCKS PASS stagger derated SS, $step: \([0-9.]*\) ps.*/\1/p" "$work/good_ss.log")
+  if [ -z "$gap" ] || [ -z "$derated" ]; then
+    echo "selftest FAIL: no gap or derated gap of the last stagger step at SS"
+    exit 1
+  fi
+  halfway=$(awk -v gap="$gap" -v derated="$derated" 'BEGIN { printf "%.1f", (gap + derated) / 2 }')
+  CLOCKS_STAGGER=$halfway check "$CLOCKS_INPUT" "$work/derated.log" SS
+  expect "$work/derated.log" "^CLOCKS PASS stagger SS, $step" "the last stagger step failed a limit of $halfway ps"
+  expect "$work/derated.log" "^CLOCKS FAIL stagger derated SS, $step" "the derated last stagger step passed a limit of $halfway ps"
+
   CLOCKS_HEAD_MARGIN=5000 check "$CLOCKS_INPUT" "$work/head.log" SS
   expect "$work/head.log" "^CLOCKS FAIL head-latch margin SS" "a head-latch margin of 5 ns did not fail"
 
-  grep -h "stagger FF, group 4\|head-latch" "$work/good.log" "$work/fast.log" "$work/head.log"
-  echo "selftest PASS: the fast stagger step and a 5 ns head-latch margin fail"
+  grep -h "stagger FF, group 4" "$work/good.log" "$work/fast.log"
+  grep -h "^limit\|stagger SS, group 4\|stagger derated SS, group 4" "$work/derated.log"
+  grep -h "head-latch" "$work/head.log"
+  echo "selftest PASS: the fast stagger step, a limit of $halfway ps on the derated last step and a 5 ns head-latch margin fail"
   exit 0
 fi
 

@@ -132,6 +132,17 @@ foreach mode_name $check_modes {
   set_propagated_clock [all_clocks]
 }
 
+# The derated stagger needs exactly the 5% OCV of sign-off on the shift
+# clock paths, so it is set here whatever the constraints hold.
+set ocv 0.05
+if {$level eq "jdir_top"} {
+  set_mode shift
+  foreach kind {-cell_delay -net_delay} {
+    set_timing_derate -early -clock $kind [expr {1.0 - $ocv}]
+    set_timing_derate -late  -clock $kind [expr {1.0 + $ocv}]
+  }
+}
+
 # ---------------------------------------------------------------- clock nets
 set clock_nets {}
 foreach mode_name $check_modes {
@@ -272,7 +283,7 @@ if {$level eq "jdir_top"} {
 
 # ---------------------------------------------------------------- arrivals
 # Each sink's arrival is the rise at its clock pin, midway between early and
-# late, so that the SDC's derates cancel and the figure is the tree's own.
+# late, so that the derates cancel and the figure is the tree's own.
 # Latches are measured at the same rising edge as the flops of their tree.
 # Clock gates pass the clock on and are no sinks.
 set number {-?[0-9]+(?:\.[0-9]*)?(?:[eE][-+]?[0-9]+)?|---}
@@ -321,7 +332,7 @@ proc sink_arrivals {scene} {
       }
       set slew [get_property $pin slew_max_rise]
       dict lappend found $clock [list [get_full_name $pin] $kind \
-        [expr {($rise_early + $rise_late) / 2.0}] $rise_early $rise_late $slew]
+        [expr {($rise_early + $rise_late) / 2.0}] $rise_early $rise_late $slew $pin]
     }
     if {!$reached} {
       lappend unclocked [get_full_name $pin]
@@ -481,6 +492,76 @@ foreach mode_name {func capture} {
 }
 
 # ---------------------------------------------------------------- shift stagger
+# The derated gap takes the latest edge of group k late and the earliest of
+# group k + 1 early, with the OCV derate on the clock cells and nets and on a
+# partition's view insertion. Both edges come from shift_clk down the stagger
+# chain, and variation of that shared part moves them together, so its late
+# less early arrival is credited back, as common path pessimism removal does
+# in sign-off. The shared part ends at the last pin that the two traced clock
+# paths have in common. The gap derated over the whole paths is printed too.
+
+# Path on which a clock rises at a pin from its own rising edge, in shift
+proc shift_path {pin clock min_max} {
+  set found {}
+  set iterator [sta::Vertex_path_iterator [lindex [sta::Pin_vertices $pin] 0] rise $min_max]
+  while {[$iterator has_next]} {
+    set path [$iterator next]
+    set tag [sta::Path_tag $path]
+    if {![regexp {^[0-9]+ (\S+) [\^v](?:min|max)(?: (\S+) ([\^v]))?} $tag -> scene path_clock edge]} {
+      $iterator finish
+      fail "unparsed path tag at [get_full_name $pin]: $tag"
+    }
+    if {$scene eq "shift" && $path_clock eq $clock && $edge eq "^"} {
+      lappend found $path
+    }
+  }
+  $iterator finish
+  if {[llength $found] != 1} {
+    fail "[llength $found] $min_max paths of $clock rise at [get_full_name $pin] in shift, not one"
+  }
+  return [lindex $found 0]
+}
+
+# Pins from the shift_clk port to a sink, each as {pin clock}. A group clock
+# is generated at its multiplexer output, where its own path starts, so the
+# trace goes on from the multiplexer input that carries shift_clk.
+proc clock_trace {pin clock min_max} {
+  set pins [lreverse [sta::Path_pins [shift_path $pin $clock $min_max]]]
+  set trace [lmap path_pin $pins {list $path_pin $clock}]
+  set root [lindex $pins 0]
+  if {[sta::Pin_is_top_level_port $root]} {
+    return $trace
+  }
+  set inputs {}
+  foreach input [get_pins -of_objects [get_cells -of_objects $root] -filter "direction == input"] {
+    if {"shift_clk" in [lmap source [get_property $input clocks] {get_name $source}]} {
+      lappend inputs $input
+    }
+  }
+  if {[llength $inputs] != 1} {
+    fail "$clock starts at [get_full_name $root], whose cell takes shift_clk on [llength $inputs] inputs"
+  }
+  return [concat [clock_trace [lindex $inputs 0] shift_clk $min_max] $trace]
+}
+
+# Latest late (max) or earliest early (min) edge of a group, as {pin arrival}
+proc derated_edge {sinks min_max} {
+  set factor [expr {$min_max eq "max" ? 1.0 + $::ocv : 1.0 - $::ocv}]
+  set sign   [expr {$min_max eq "max" ? 1 : -1}]
+  set best {}
+  foreach sink $sinks {
+    lassign $sink name kind arrival early late slew pin
+    set edge [expr {$min_max eq "max" ? $late : $early}]
+    if {$kind eq "partition"} {
+      set edge [expr {$edge + $factor * [table_at {*}[dict get $::view_tables $min_max] $slew]}]
+    }
+    if {$best eq "" || $sign * ($edge - [lindex $best 1]) > 0} {
+      set best [list $pin $edge]
+    }
+  }
+  return $best
+}
+
 if {$level eq "jdir_top"} {
   set ranges {}
   for {set group_index 0} {$group_index <= 4} {incr group_index} {
@@ -499,13 +580,46 @@ if {$level eq "jdir_top"} {
     lassign [dict get $ranges $group_index] low high count
     puts "shift $corner group $group_index: [ps $low] to [ps $high] ps, skew [ps [expr {$high - $low}]] ps"
   }
+
+  set_scene shift
+  set limit [dict get $limits stagger]
   for {set group_index 0} {$group_index < 4} {incr group_index} {
+    set next_index [expr {$group_index + 1}]
     set latest [lindex [dict get $ranges $group_index] 1]
-    set earliest [lindex [dict get $ranges [expr {$group_index + 1}]] 0]
+    set earliest [lindex [dict get $ranges $next_index] 0]
     set gap [expr {$earliest - $latest}]
-    judge [expr {$gap >= [dict get $limits stagger]}] \
-      "stagger $corner, group [expr {$group_index + 1}] after group $group_index: [ps $gap] ps (limit [dict get $limits stagger]),\
-       latest of group $group_index at [ps $latest] ps, earliest of group [expr {$group_index + 1}] at [ps $earliest] ps"
+    judge [expr {$gap >= $limit}] \
+      "stagger $corner, group $next_index after group $group_index: [ps $gap] ps (limit $limit),\
+       latest of group $group_index at [ps $latest] ps, earliest of group $next_index at [ps $earliest] ps"
+
+    # Derated edges and their common pin
+    lassign [derated_edge [dict get $shift_sinks shift_g$group_index] max] latest_pin latest_late
+    lassign [derated_edge [dict get $shift_sinks shift_g$next_index] min] earliest_pin earliest_early
+    set latest_trace   [clock_trace $latest_pin shift_g$group_index max]
+    set earliest_trace [clock_trace $earliest_pin shift_g$next_index min]
+    set common {}
+    foreach latest_step $latest_trace earliest_step $earliest_trace {
+      if {$latest_step ne $earliest_step} {
+        break
+      }
+      set common $latest_step
+    }
+    if {$common eq ""} {
+      fail "the clock paths of groups $group_index and $next_index share no pin"
+    }
+    lassign $common common_pin common_clock
+    set credit [expr {1e12 * ([sta::Path_arrival [shift_path $common_pin $common_clock max]]
+                              - [sta::Path_arrival [shift_path $common_pin $common_clock min]])}]
+    set whole_gap [expr {$earliest_early - $latest_late}]
+    set derated_gap [expr {$whole_gap + $credit}]
+    set common_name [get_full_name $common_pin]
+    judge [expr {$derated_gap >= $limit}] \
+      "stagger derated $corner, group $next_index after group $group_index: [ps $derated_gap] ps (limit $limit),\
+       [format %g [expr {100 * $ocv}]]% OCV after common pin $common_name, credit [ps $credit] ps,\
+       latest of group $group_index late at [ps $latest_late] ps ([get_full_name $latest_pin]),\
+       earliest of group $next_index early at [ps $earliest_early] ps ([get_full_name $earliest_pin])"
+    puts "stagger derated on whole paths $corner, group $next_index after group $group_index: [ps $whole_gap] ps\
+      (not judged), without the [ps $credit] ps credit of common pin $common_name"
   }
 }
 

@@ -89,8 +89,8 @@ while {1} {
   set net [output_net $next]
   lappend chain_nets $net
 }
-if {[llength $chain_cells] != 84} {
-  error "cts: stagger chain has [llength $chain_cells] cells, expected 84"
+if {[llength $chain_cells] != 98} {
+  error "cts: stagger chain has [llength $chain_cells] cells, expected 98"
 }
 
 # ---------------------------------------------------------------- chain placement
@@ -348,6 +348,10 @@ set_dont_touch [get_cells clkbuf_group0_delay_*]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin 10
+source $::env(FLOW_DIR)/common/port_buffers.tcl
+if {[restore_port_buffers] > 0} {
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal
+}
 repair_timing -hold -hold_margin 5
 
 detailed_placement

@@ -2,13 +2,14 @@
 // jdir_clock_delay.sv : one delay stage of the shift stagger chain
 // ============================================================================
 
-// Seven BUFx2 cells in series. Three stages make one stagger step.
-module jdir_clock_delay (
+// BUFx2 cells in series, eight by default. Three stages make one stagger
+// step.
+module jdir_clock_delay #(
+  parameter int CELLS = 8
+) (
   input  logic clk_in,
   output logic clk_out
 );
-
-  localparam int CELLS = 7;
 
   logic [CELLS:0] chain;
 

@@ -13,6 +13,11 @@ module jdir_clock_control
 
   localparam int STAGES_PER_STEP = 3;
 
+  // The first step parts from group 0 at the shift_clk port, so the derate
+  // takes 5% of group 0's whole tree from its gap, where the later steps
+  // share the chain above them. Two more cells lead that step.
+  localparam int LEAD_CELLS = 2;
+
   // ------------------------------------------------------------------------
   // Stagger chain, one step a group
   // ------------------------------------------------------------------------
@@ -24,7 +29,14 @@ module jdir_clock_control
   for (genvar g = 1; g < SCAN_GROUPS; g++) begin : g_step
     logic [STAGES_PER_STEP:0] chain;
 
-    assign chain[0] = tap[g-1];
+    if (g == 1) begin : g_lead
+      jdir_clock_delay #(.CELLS(LEAD_CELLS)) u_delay (
+        .clk_in  (tap[g-1]),
+        .clk_out (chain[0])
+      );
+    end else begin : g_join
+      assign chain[0] = tap[g-1];
+    end
 
     for (genvar k = 0; k < STAGES_PER_STEP; k++) begin : g_stage
       jdir_clock_delay u_delay (
