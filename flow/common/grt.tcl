@@ -16,7 +16,11 @@ foreach {layers share} $reserve {
   set_global_routing_layer_adjustment $layers $share
 }
 
-global_route -allow_congestion -verbose -congestion_iterations 100 \
+set critical_nets 10
+if {[info exists ::env(ROUTE_CRITICAL_NETS)] && $::env(ROUTE_CRITICAL_NETS) ne ""} {
+  set critical_nets $::env(ROUTE_CRITICAL_NETS)
+}
+global_route -allow_congestion -verbose -congestion_iterations 100 -critical_nets_percentage $critical_nets \
   -congestion_report_file $::env(REPORTS_DIR)/$::env(STAGE_NUMBER)_congestion.rpt
 
 # ---------------------------------------------------------------- antennas
@@ -34,12 +38,17 @@ if {[info exists ::env(HOLD_MARGIN)]} {
   set hold_margin $::env(HOLD_MARGIN)
 }
 
+set setup_margin 5
+if {[info exists ::env(ROUTE_SETUP_MARGIN)]} {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
+
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $setup_margin
 source $::env(FLOW_DIR)/common/port_buffers.tcl
 if {[restore_port_buffers] > 0} {
-  repair_timing -setup -setup_margin 5 -skip_buffer_removal
+  repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

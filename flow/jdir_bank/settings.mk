@@ -30,3 +30,9 @@ SCAN_NO_TAIL       := *.meta*
 
 # ---------------------------------------------------------------- placement
 PLACE_DENSITY      := 0.66
+
+# ---------------------------------------------------------------- repair
+# Setup repair at global route aims this many ps over the limit. The output
+# ports' paths lost up to 14 ps from global route to the extracted wires
+# (layout R11: +10.2 ps at global route, -3.7 ps routed).
+ROUTE_SETUP_MARGIN := 20
