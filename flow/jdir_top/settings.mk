@@ -35,8 +35,8 @@ PLACE_DENSITY := 0.85
 # read on the routed partition's extracted wires (mean of early and late, as
 # the port budgets take it). The cts stage delays group 0 to match it at SS.
 # Measure both again whenever the partition is routed anew.
-BANK_CLOCK_LATENCY_SS := 208.2
-BANK_CLOCK_LATENCY_FF := 122.9
+BANK_CLOCK_LATENCY_SS := 200.5
+BANK_CLOCK_LATENCY_FF := 120.7
 
 # ---------------------------------------------------------------- repair
 # Repair on its own buffered 20,928 nets over and into the partitions
