@@ -139,7 +139,7 @@ doc-picture: $(B)/placed.def $(FLOW_DIR)/common/picture.tcl
 
 doc-picture-routed: $(B)/final.def $(FLOW_DIR)/common/picture.tcl
 	@mkdir -p doc/images
-	INPUT_DEF=$< OUTPUT_IMAGE=$(ROOT)/doc/images/$(LEVEL)_routed.png RESOLUTION=0.25 $(run_picture) \
+	INPUT_DEF=$< OUTPUT_IMAGE=$(ROOT)/doc/images/$(LEVEL)_routed.png RESOLUTION=0.54 $(run_picture) \
 	  > $(B)/logs/doc_picture_routed.log 2>&1 || { tail -20 $(B)/logs/doc_picture_routed.log; exit 1; }
 
 # The abstract is taken from the routed database, so the views carry the

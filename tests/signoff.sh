@@ -7,46 +7,104 @@ cd "$(dirname "$0")/.."
 
 THREADS=${THREADS:-8}
 OUT=build/release
+rm -rf "$OUT"
 mkdir -p "$OUT"
-failures=""
 
+# Steps run in two lanes, so each writes its verdict to a file of its own
 step() {
   local name=$1
   shift
   echo "=== $name: $*"
   local start=$SECONDS
   if "$@" >"$OUT/$name.log" 2>&1; then
+    echo "pass $((SECONDS - start))" >"$OUT/$name.status"
     echo "--- $name: pass ($((SECONDS - start)) s)"
   else
-    failures="$failures $name"
+    echo "FAIL $((SECONDS - start))" >"$OUT/$name.status"
     echo "--- $name: FAIL ($((SECONDS - start)) s)"
   fi
   tail -n 12 "$OUT/$name.log"
 }
 
-# Layout, partition first
+# A whole run must end in SIGNOFF PASS, since an OPEN verdict exits 0 too.
+# A run of some checks ends PARTIAL and must fail none of them.
+verdict() {
+  local wanted=$1 log status
+  shift
+  log=$(mktemp)
+  signoff run "$@" | tee "$log"
+  status=${PIPESTATUS[0]}
+  if [ "$status" -eq 0 ] && ! grep -q "^FAIL" "$log" && [ "$(grep "^SIGNOFF" "$log" | tail -n 1)" = "SIGNOFF $wanted" ]; then
+    status=0
+  else
+    status=1
+  fi
+  rm -f "$log"
+  return "$status"
+}
+
+# ---------------------------------------------------------------- partition
 step layout_bank make LEVEL=jdir_bank THREADS="$THREADS" final abstract
-step layout_top  make LEVEL=jdir_top  THREADS="$THREADS" final
 
-# Sign-off, whole at each level, then IR drop at the shift run's power. An
-# OPEN verdict exits 0 and lists its pending items in the log.
-step signoff_bank       signoff run signoff/jdir_bank.toml --out "$OUT/jdir_bank"
-step signoff_bank_shift signoff run signoff/jdir_bank_shift.toml --only power,ir --out "$OUT/jdir_bank_shift"
-step signoff_top        signoff run signoff/jdir_top.toml --out "$OUT/jdir_top"
-step signoff_top_shift  signoff run signoff/jdir_top_shift.toml --only power,ir --out "$OUT/jdir_top_shift"
+# The partition's whole run goes to its own folder under build/signoff,
+# where the top's levels check reads it, beside the top's layout.
+(
+  step signoff_bank verdict PASS signoff/jdir_bank.toml -j 6
+  step signoff_bank_shift verdict PARTIAL signoff/jdir_bank_shift.toml --only power,ir -j 2 \
+    --out "$OUT/jdir_bank_shift"
+) &
+step layout_top make LEVEL=jdir_top THREADS="$THREADS" final
+wait
 
-# Own checks on the final layouts
-step scan_flush_bank make LEVEL=jdir_bank check-scan-flush
-step scan_flush_top  make LEVEL=jdir_top check-scan-flush
-step reset_sim        make check-reset-sim
-step reset_sim_placed make check-reset-sim-placed
-step final_bank      make LEVEL=jdir_bank check-final
-step final_top       make LEVEL=jdir_top check-final
-step clocks_bank     make LEVEL=jdir_bank check-clocks
-step clocks_top      make LEVEL=jdir_top check-clocks
-step flat_timing     make check-flat-timing
-step equiv_bank      make LEVEL=jdir_bank check-equiv
-step equiv_top       make LEVEL=jdir_top check-equiv
+# ---------------------------------------------------------------- top
+(
+  step signoff_top verdict PASS signoff/jdir_top.toml -j 8
+  step signoff_top_shift verdict PARTIAL signoff/jdir_top_shift.toml --only power,ir -j 4 \
+    --out "$OUT/jdir_top_shift"
+) &
 
-echo "failed steps:${failures:- none}"
+# Own checks on the final layouts, with their self-tests
+step floorplan_bank     make LEVEL=jdir_bank check-final
+step floorplan_top      make LEVEL=jdir_top check-final
+step route_bank         python3 tests/check_route.py jdir_bank
+step route_top          python3 tests/check_route.py jdir_top
+step crossgroup_bank    make LEVEL=jdir_bank check-crossgroup
+step crossgroup_top     make LEVEL=jdir_top check-crossgroup
+step shares_bank        make LEVEL=jdir_bank check-shares
+step shares_top         make LEVEL=jdir_top check-shares
+step clocks_bank        make LEVEL=jdir_bank check-clocks
+step clocks_top         make LEVEL=jdir_top check-clocks
+step scan_flush_bank    make LEVEL=jdir_bank check-scan-flush
+step scan_flush_top     make LEVEL=jdir_top check-scan-flush
+step reset_sim          make check-reset-sim
+step reset_sim_placed   make check-reset-sim-placed
+step flat_timing        make check-flat-timing
+step equiv_bank         make LEVEL=jdir_bank check-equiv
+step equiv_top          make LEVEL=jdir_top check-equiv
+step selftest_floorplan  make check-floorplan-selftest
+step selftest_crossgroup make check-crossgroup-selftest
+step selftest_shares     make check-shares-selftest
+step selftest_scan_flush make check-scan-flush-selftest
+step selftest_reset_sim  make check-reset-sim-selftest
+step selftest_route      bash tests/check_route.selftest.sh
+step selftest_clocks_bank make LEVEL=jdir_bank check-clocks-selftest
+step selftest_clocks_top  make LEVEL=jdir_top check-clocks-selftest
+step selftest_flat_timing make check-flat-timing-selftest
+wait
+
+# ---------------------------------------------------------------- verdict
+failures=""
+passed=0
+for status in "$OUT"/*.status; do
+  name=$(basename "$status" .status)
+  if [ "$(cut -d' ' -f1 "$status")" = pass ]; then
+    passed=$((passed + 1))
+  else
+    failures="$failures $name"
+  fi
+done
+for name in signoff_bank signoff_bank_shift signoff_top signoff_top_shift; do
+  echo "$name: $(grep -h "^SIGNOFF" "$OUT/$name.log" | tail -n 1)"
+done
+echo "$passed steps passed; failed steps:${failures:- none}"
 test -z "$failures"
