@@ -12,7 +12,11 @@ in the Jacobsite-DIR specification (or the reason for none) and the test or
 run that covers it. A serious fault gives a wrong coherence outcome, a hang
 or a missed target. A minor fault costs margin or is settled by a check.
 Testbench runs are named by their ``+test`` argument. A check that does not
-exist yet is marked planned.
+exist yet is marked planned. Faults DR-22 to DR-30 were found when the
+floorplan was reshaped to a die of 1.60:1 (Jacobsite-DIR specification,
+section 9), by a review of the requirements and the revised floorplan that
+worked its areas, track and pin counts, bump plan, long routes and IR
+through again.
 
 .. list-table::
    :header-rows: 1
@@ -232,3 +236,80 @@ exist yet is marked planned.
      - The top has 16 chains of about 990 flops, and the block 64 scan
        ports. The partitions keep 12 chains each. No buffer was cut.
      - Own placed-design check (chains per group, balance, length)
+   * - DR-22
+     - The pass-through output leaves 909 - 455 - 27 = 427 ps for the clock
+       insertion, 86 ps of clock to QN and the 269 um route from the center
+       flops to the east pin into 10 fF. With RVT repeaters the route alone
+       takes 156 ps on M6 and 210 ps on M4, and the clock at least 127 ps
+       through the 168 um trunk and the clock multiplexer, so the M4 bits
+       miss by about 17 ps before the 5% OCV derate.
+     - serious
+     - None to the plan. The layout repeats the bus with LVT cells and
+       keeps the flops beside the clock control at the center, and section
+       9.3 cites the sign-off run for the longer route, not a claim.
+     - Top's whole sign-off, pass-through output slack (``make signoff``,
+       runs/README.rst)
+   * - DR-23
+     - The spine's track count leaves out the nets that cross the cut beside
+       the center besides the pass-through bus and the partition ports: at
+       least the 384 egress flit bits of chiplets 0 to 3, whose pins lie west
+       of the egress logic. With them 2,496 nets need 131.8 um of spine at
+       52% of the M4 and M6 tracks, a die of 356.4 um and 1.51:1.
+     - serious
+     - None within the outline. The area ceiling leaves 3.2 um more spine
+       at most, and a taller spine breaks the 1.52:1 floor, so the spine
+       stays at 111.78 um and its horizontal layers run fuller than
+       planned. Global routing of the top ends with overflow against the
+       router's reserve at the egress logic, which detailed routing clears
+       (specification, section 12).
+     - Global route of every top layout, trials T23 to T26
+   * - DR-24
+     - 936 VDD and 912 VSS feed points are 24 a pad, three straps of each
+       net under every pad, while the two nets' M9 straps interleave at
+       3.125 um and every pad of a column stands at the same x.
+     - minor
+     - The counts are right for straps whose center line lies under a
+       pad. The offsets are now given in section 9.5: the outer strap of
+       each pad has 1.19 um of its 2 um under the pad.
+     - Power grid stage (bump count), top's IR check
+   * - DR-25
+     - Three 16.72 um columns and three 27.4 um strips take 132.36 um,
+       more than the half core of 131.98 um.
+     - minor
+     - The strips are 27.3 um, a third of what the columns leave of the
+       half core, as the macro placement computes them.
+     - Sign-off placement and macros checks, own floorplan check
+   * - DR-26
+     - The clock trunk of 112.3 um reaches only the spine's south edge. The
+       clock control at the spine's center is 168.2 um from the pins.
+     - minor
+     - Section 9.3 gives 168.2 um. The tree is built and measured on the
+       layout.
+     - Sign-off clocks check (latency, port skew), own clock check
+   * - DR-27
+     - The south edge is given 120 scan ports, the count of an earlier
+       plan. The 64 chains of section 8.2 need 128.
+     - minor
+     - Section 9.3 gives 128.
+     - Own floorplan check (pin sides, chains)
+   * - DR-28
+     - The SRAMs' M5 straps at 2.7 um are called denser than the core's at
+       1.35 um.
+     - minor
+     - Section 9.1 gives both pitches without the comparison.
+     - Sign-off grid check
+   * - DR-29
+     - The outline table gives the die of 1.41:1 32 VDD and 31 VSS bumps,
+       while the rule of section 9.5 gives it 10 x 7, so the rise to 77
+       bumps seems to come from the reshape.
+     - minor
+     - The table gives layout R7's 35 VDD and 35 VSS under the same rule,
+       and section 9.5 gives the pads' least distance from the die edge.
+     - Power grid stage (bump count)
+   * - DR-30
+     - M9 has no maximum width in the technology LEF, so "their widest"
+       holds for M8 only, and the top grid's 1.674% is cited to two runs.
+     - minor
+     - The strap width is given without the claim, and the drop is cited
+       to the run that made it.
+     - Top's IR check

@@ -844,7 +844,8 @@ Columns, (538.272 - 16) / 50 + 1                11
 Rows, (336.420 - 16) / 50 + 1                   7
 Bumps                                           39 VDD, 38 VSS
 First bump center                               19.14, 18.21 um
-Feed points, 2 um apart along each pad's straps 936 VDD, 912 VSS
+Pads' least distance from the die edge          11.1 um (x), 10.2 um (y)
+Feed points, 2 um apart on each pad's straps  936 VDD, 912 VSS
 ==============================================  ==============================
 
 M8 and M9 carry only supply, in 2.0 um straps eight times in a bump pitch
