@@ -101,13 +101,13 @@ acknowledgment has been taken by the outstanding table, and never makes an
 acknowledgment wait for a request. The initial credits are given in the
 following table.
 
-=====================  ==============  ===========================
-Channel and class      Initial credits  Credit signal
-=====================  ==============  ===========================
-Ingress, request       8               ``rxN_credit[0]``, out
-Ingress, acknowledgment 4              ``rxN_credit[1]``, out
-Egress                 set by partner  ``txN_credit``, in, at most 15
-=====================  ==============  ===========================
+========================  ===============  ==================================
+Channel and class         Initial credits  Credit signal
+========================  ===============  ==================================
+Ingress, request          8                ``rxN_credit[0]``, out
+Ingress, acknowledgment   4                ``rxN_credit[1]``, out
+Egress                    set by partner   ``txN_credit``, in, at most 15
+========================  ===============  ==================================
 
 Egress has one class. A chiplet always accepts an egress flit and returns its
 credit when its buffer entry is free. A flit that arrives without a credit is a
@@ -116,7 +116,7 @@ protocol violation by the partner, and its effect is undefined.
 2.2 Reset and initial credits
 -----------------------------
 
-While ``rst_n`` is low and for the reset sweep after it (section 5.4) the block
+While ``rst_n`` is low and for the reset sweep after it (section 6) the block
 returns no credit, sends no flit and accepts no flit. A partner holds no credit
 after the reset. When the sweep ends, each ingress port returns its initial
 credits, one pulse a cycle in each class. The egress credit counters are zero

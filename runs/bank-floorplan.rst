@@ -2,9 +2,9 @@
 .. bank-floorplan.rst : partition outline, SRAM columns and grid
 .. ===========================================================================
 
-===================================
+====================================
 Run P1: partition floorplan and grid
-===================================
+====================================
 
 The partition's outline, SRAM columns and M5 strap pitch were chosen by
 placement trials on one netlist each, run through detailed placement and a

@@ -91,22 +91,22 @@ be set through ``[vars]``, since a substituted value is read as the name of
 a figure, so the second run needs its own power table. The figures of both
 runs are given in the following table.
 
-=================================  ================  ==================
-Figure                             C3 (func)         C4 (shift)
-=================================  ================  ==================
-Worst setup slack, SS              +29.8 ps          --
-Worst hold slack, FF (func)        +8.8 ps           --
-Worst hold slack, FF (shift)       +6.8 ps           --
-Worst hold slack, FF (capture)     +8.8 ps           --
-Clock skew, latency (SS)           15.2 ps, 208.5 ps --
-Clock slew at the registers        28.5 ps           --
-Power                              87.91 mW          17.28 mW
-SRAM power in it                   64.57 mW          6.88 mW
-IR drop, VDD and VSS               0.257%, 0.265%    0.031%, 0.035%
-Router violations                  0                 --
-DRC markers judged                 48 (M4.S.2)       --
-Mutants caught                     25 of 30, 17/20   --
-=================================  ================  ==================
+=================================  ==================  ==================
+Figure                             C3 (func)           C4 (shift)
+=================================  ==================  ==================
+Worst setup slack, SS              +29.8 ps            --
+Worst hold slack, FF (func)        +8.8 ps             --
+Worst hold slack, FF (shift)       +6.8 ps             --
+Worst hold slack, FF (capture)     +8.8 ps             --
+Clock skew, latency (SS)           15.2 ps, 208.5 ps   --
+Clock slew at the registers        28.5 ps             --
+Power                              87.91 mW            17.28 mW
+SRAM power in it                   64.57 mW            6.88 mW
+IR drop, VDD and VSS               0.257%, 0.265%      0.031%, 0.035%
+Router violations                  0                   --
+DRC markers judged                 48 (M4.S.2)         --
+Mutants caught                     25 of 30, 17/20     --
+=================================  ==================  ==================
 
 Every mode meets hold at FF with its own uncertainty (8 ps in func and
 capture, 10 ps in shift). The flow times hold at FF in the merged mode with

@@ -2,9 +2,9 @@
 .. bench-first.rst : first testbench runs on the full RTL
 .. ===========================================================================
 
-=====================================
+=======================================
 Run B1: first testbench runs on the RTL
-=====================================
+=======================================
 
 The testbench was written from the specification and run on the full RTL.
 The sustained full-rate workload gave 8,000 lookups per 1,000 cycles over

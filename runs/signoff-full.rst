@@ -15,16 +15,16 @@ and again at the power of the random-fill shift run. The runs are given in
 the following table. Each ran from the project's root on the build of the
 commit named in the run table.
 
-=====  ==========================================================  ===========
-Run    Command                                                     Level
-=====  ==========================================================  ===========
-C5     ``signoff run signoff/jdir_bank.toml -j 3 --record``        jdir_bank
-C6     ``signoff run signoff/jdir_top.toml -j 5 --record``         jdir_top
-C7     ``signoff run signoff/jdir_top.toml --only rebuilt,``       jdir_top
+=====  ============================================================  ===========
+Run    Command                                                       Level
+=====  ============================================================  ===========
+C5     ``signoff run signoff/jdir_bank.toml -j 3 --record``          jdir_bank
+C6     ``signoff run signoff/jdir_top.toml -j 5 --record``           jdir_top
+C7     ``signoff run signoff/jdir_top.toml --only rebuilt,``         jdir_top
        ``exceptions,sdc,constrained,power,ir,gatesim``
-C8     ``signoff run signoff/jdir_bank_shift.toml --only power,ir`` jdir_bank
-C9     ``signoff run signoff/jdir_top_shift.toml --only power,ir``  jdir_top
-=====  ==========================================================  ===========
+C8     ``signoff run signoff/jdir_bank_shift.toml --only power,ir``  jdir_bank
+C9     ``signoff run signoff/jdir_top_shift.toml --only power,ir``   jdir_top
+=====  ============================================================  ===========
 
 2 Partition
 ===========

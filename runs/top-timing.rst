@@ -2,9 +2,9 @@
 .. top-timing.rst : partition output budget and the top's placed slack
 .. ===========================================================================
 
-==========================================
+===========================================
 Run P4: partition output budget for the top
-==========================================
+===========================================
 
 After the partition's victim fixes, the top's placed slack fell from -40.2 ps
 to -70.8 ps (TNS -38.8 ns). The worst path ran from ``u_bank0/inv_valid[0]``
