@@ -32,6 +32,7 @@ CHAINS = {"jdir_bank": 12, "jdir_top": 16}
 PARTITION_UTILIZATION = 0.63  # cells, taps and macros over the core, final layout
 UTILIZATION_TOLERANCE = 0.02  # either side of the partition's target
 DIE_ASPECT = (1.52, 1.68)     # top's die, width over height
+MAX_BUFFER_DEPTH = 16         # buffers, inverters and gates traced between two chain links
 CHANNEL_MAX_UM = 12.0
 CLOCK_PIN_TOLERANCE = 0.01    # share of the edge length
 EDGE_TOLERANCE_UM = 0.5       # a pin this close to an edge lies on it
@@ -417,11 +418,11 @@ def chains(report, design, settings, level):
                 loads.append((inst, ("Q",), 0))
             elif master == "jdir_bank" and pin.startswith("scan_in"):
                 loads.append((inst, (pin.replace("scan_in", "scan_out"),), 0))
-            elif master.startswith(("BUF", "HB", "INV", "CKINV", "CKBUF")) and pin == "A" and depth < 8 and (inst, "Y") in net_of:
+            elif master.startswith(("BUF", "HB", "INV", "CKINV", "CKBUF")) and pin == "A" and depth < MAX_BUFFER_DEPTH and (inst, "Y") in net_of:
                 more_loads, more_ports = scan_loads(net_of[(inst, "Y")], depth + 1)
                 loads += more_loads
                 ports += more_ports
-            elif master.startswith("AND2") and pin in ("A", "B") and depth < 8 and (inst, "Y") in net_of:
+            elif master.startswith("AND2") and pin in ("A", "B") and depth < MAX_BUFFER_DEPTH and (inst, "Y") in net_of:
                 # A tail may reach its port through a gate with the test mode,
                 # but a chain never passes a gate on the way to a flop
                 ports += scan_loads(net_of[(inst, "Y")], depth + 1)[1]
