@@ -143,6 +143,15 @@ if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
 
+# Hold is repaired wherever it falls short of ECO_HOLD_MARGIN ps, to that
+# margin; unset, wherever it misses, to 2 ps.
+set hold_target 0
+set hold_margin 2
+if {[info exists ::env(ECO_HOLD_MARGIN)]} {
+  set hold_target $::env(ECO_HOLD_MARGIN)
+  set hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
 # Routing the touched nets again changes their parasitics, so the ECO runs
 # up to ECO_ROUNDS rounds, until setup, hold and slew are met on the
 # extracted wires. In the first layout of the M7 pairs one round left setup
@@ -236,7 +245,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     puts [format "drt: before ECO round %d, worst lockup hold %.1f ps against %.1f" \
             $round $lockup_before $lockup_margin]
   }
-  if {$round > 1 && $setup_before >= 0 && $hold_before >= 0 && $slew_before == 0 && !$lockup_short} {
+  if {$round > 1 && $setup_before >= 0 && $hold_before >= $hold_target && $slew_before == 0 && !$lockup_short} {
     break
   }
   set before [cell_state $block]
@@ -245,15 +254,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # in the first ECO a HB1xp67 that it put 90 um from its flop drove the
   # wire with 342 ps of slew. Slew repair then sees the hold buffers too.
   global_route -start_incremental
-  if {$hold_before < 0} {
-    repair_timing -hold -hold_margin 2
+  if {$hold_before < $hold_target} {
+    repair_timing -hold -hold_margin $hold_margin
   }
   if {[worst_setup] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal
   }
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-  if {[worst_hold] < 0} {
-    repair_timing -hold -hold_margin 2
+  if {[worst_hold] < $hold_target} {
+    repair_timing -hold -hold_margin $hold_margin
   }
   if {$lockup_margin ne ""} {
     if {[pad_lockup_inputs $lockup_margin $lockup_buffer] > 0 && [worst_setup] < $setup_margin} {

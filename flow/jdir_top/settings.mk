@@ -62,6 +62,12 @@ HOLD_MARGIN := 10
 # R6 missed setup in sign-off by 2.4 ps on tx2_credit (run C39).
 ECO_SETUP_MARGIN := 12
 
+# The ECO repairs hold at FF to 6 ps wherever it is short of that. Flat
+# timing reads the ports' hold through the partitions' netlists lower than
+# the top alone: on the top of run G1, repaired only where hold missed, it
+# read -0.7 ps at FF in shift from rx4_flit[3], where the top had +0.7 ps.
+ECO_HOLD_MARGIN := 6
+
 # ---------------------------------------------------------------- lockup latches
 # Each lockup latch of a partition chain goes this many um off the
 # partition's edge in front of the scan input pin that it drives (dpl.tcl).
