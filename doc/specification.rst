@@ -532,7 +532,12 @@ largest when the FF step is closest to its bound, so the step uses
 (three ``jdir_clock_delay`` stages of eight). The first layouts had 21 cells
 a step, sized for 240 ps without the derate, and their least FF gap was
 220.6 ps underived but 174.5 ps with the derate (run T22 on layout R7), so
-three cells were added to each step, about 35 ps at FF and 75 ps at SS.
+three cells were added to each step, about 35 ps at FF and 75 ps at SS. The
+first step parts from group 0 at the ``shift_clk`` port buffer, so the
+derate takes 5% of group 0's whole tree from its gap, while the later steps
+share the chain above them. With 24 cells that gap alone missed (192.0 ps
+at FF on layout R10), and two more cells lead the first step, 98 in the
+chain.
 
 The chain's cells are placed as fixed, abutted columns beside the
 multiplexers, so that each cell drives no more than about 0.3 fF of wire.
@@ -547,17 +552,17 @@ Quantity                                                        FF (ps)       SS
 One step, 24 ``BUFx2`` with the multiplexer input at its tap    295.3         600.3
 Shift skew within a group                                       40            60
 Gap between groups (step less skew)                             255.3         540.3
-Four steps (group 4 behind group 0)                             1,181         2,401
+Four steps and two lead cells (group 4 behind group 0)          1,206         2,451
 Latch opens, half of the 5.0 ns period                                        2,500
 Group 0 tree to the latch (run K9)                                            +470
 ``DLLx1`` clock to Q (latch opens)                                            +53.4
-Four steps                                                                    -2,401
+Four steps and two lead cells                                                 -2,451
 Partition's tree to its first flop (layout R10)                               -208
 Skew within group 4                                                           -60
 ``SDFHx1`` SI hold                                                            -8.0
 Hold uncertainty                                                              -10
-Hold margin at group 4's first flop                                           336
-Hold margin with 5% OCV on the chain and both trees (-154)                    182
+Hold margin at group 4's first flop                                           286
+Hold margin with 5% OCV on the chain and both trees (-156)                    130
 ==============================================================  ============  ============
 
 The latch and flop figures are read from the ASAP7 RVT SEQ Liberty at 20 ps
@@ -567,8 +572,8 @@ measures the arrivals and the gaps with and without the derate on the routed
 database at SS and FF, and sign-off checks shift hold at group 4's first
 flops at every layout.
 
-Each chain tail drives its ``scan_out`` pin directly and launches k steps
-after group 0. A group 4 tail launches about 2.75 ns after the group 0 edge
+Each chain tail drives its ``scan_out`` pin through an AND gate with
+``test_mode`` and a port buffer, and launches k steps after group 0. A group 4 tail launches about 2.75 ns after the group 0 edge
 at SS (four steps, the partition's tree, skew and 86 ps from clock to QN).
 Of the 3.0 ns that the output budget leaves, about 0.1 ns then remain for
 the route to the south edge after the 150 ps setup uncertainty, which the
@@ -668,11 +673,14 @@ given in the following table.
 Group  Level         Chains       Clock in shift      Tail offset from group 0 (FF, SS)
 =====  ============  ===========  ==================  ==================================
 0      top           0 to 15      ``shift_g0``        0
-1      ``u_bank0``   16 to 27     ``shift_g1``        0.26 ns, 0.53 ns
-2      ``u_bank1``   28 to 39     ``shift_g2``        0.52 ns, 1.05 ns
-3      ``u_bank2``   40 to 51     ``shift_g3``        0.78 ns, 1.58 ns
-4      ``u_bank3``   52 to 63     ``shift_g4``        1.04 ns, 2.10 ns
+1      ``u_bank0``   16 to 27     ``shift_g1``        0.29 ns, 0.58 ns
+2      ``u_bank1``   28 to 39     ``shift_g2``        0.57 ns, 1.14 ns
+3      ``u_bank2``   40 to 51     ``shift_g3``        0.85 ns, 1.69 ns
+4      ``u_bank3``   52 to 63     ``shift_g4``        1.13 ns, 2.25 ns
 =====  ============  ===========  ==================  ==================================
+
+The offsets are those of the registers' mean shift clock arrivals on layout
+R11, as the stagger script measures them.
 
 Chains are balanced within 5% in their group, and no chain holds more than
 1,100 flops. A partition has 12 chains, which hold up to 13,200 flops, and
@@ -793,8 +801,8 @@ die is (2 x 29,172 / h + 8.64) / (2 h + 116.1), which gives 1.41:1 at
 
 The channel between the two partitions of a row holds wires only: the
 clock and reset trunk in a 2.16 um lane, with a halo of 1.08 um against each
-partition, and the supply straps. ``clk``, ``shift_clk`` and ``rst_n`` enter
-at the south edge in the channel, and the trunk runs 112.3 um up the
+partition, and the supply straps. ``clk``, ``shift_clk``, ``tck`` and
+``rst_n`` enter at the south edge in the channel, and the trunk runs 112.3 um up the
 channel to the spine and 55.9 um more to the clock control at the spine's
 center, 168.2 um in all. The test register's
 ports stand beside the channel.
@@ -845,7 +853,7 @@ Rows, (336.420 - 16) / 50 + 1                   7
 Bumps                                           39 VDD, 38 VSS
 First bump center                               19.14, 18.21 um
 Pads' least distance from the die edge          11.1 um (x), 10.2 um (y)
-Feed points, 2 um apart on each pad's straps  936 VDD, 912 VSS
+Feed points, 2 um apart on each pad's straps    936 VDD, 912 VSS
 ==============================================  ==============================
 
 M8 and M9 carry only supply, in 2.0 um straps eight times in a bump pitch
@@ -886,9 +894,11 @@ Bumps                               10 x 6              35 VDD, 35 VSS      39 V
 ==================================  ==================  ==================  ==================
 
 The partition's synthesized cells came out at 7,711.5 um2, against the
-8,500 um2 estimate, and the top's at 64,843 cells against 31,000. The RTL is
-unchanged since the freeze; later RTL changes need a reason from a report,
-a review or a failing test.
+8,500 um2 estimate, and the top's at 64,843 cells against 31,000. Since the
+freeze the RTL has changed once, at commit 085f412, where the stagger
+script's report with the derate (runs T22 and R10) lengthened the stagger
+steps (section 6.4). Later RTL changes need a reason from a report, a review
+or a failing test.
 
 
 10 Budgets

@@ -16,10 +16,12 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # ---------------------------------------------------------------- bump plan
 # Bumps stand at a 50 um pitch over the whole die, centered on it, with VDD
 # and VSS alternating in a checkerboard. As many fit as have their whole pad
-# inside the die: ten columns on this die, which puts a column over each
-# partition column's center line, where the partitions' current enters the
-# grid. With nine columns, each 25 um off those lines, the workload dropped
-# 2.659% (run C18); with ten, on the same layout, 1.863% (run C24).
+# inside the die: eleven columns and seven rows on the die of 1.60:1. On the
+# die of 1.41:1 ten columns put one over each partition column's center
+# line, where the partitions' current enters the grid: with nine columns,
+# each 25 um off those lines, the workload dropped 2.659% (run C18), and
+# with ten 1.863% (run C24). On this die the nearest columns stand 15.4 um
+# off those lines.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
@@ -44,11 +46,12 @@ set first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
 set strap_pitch 10.8
 
 # M8 and M9 carry only supply, and their sheet resistance (0.4 ohm a square)
-# sets most of the drop from a bump to the partitions. Each takes its widest
-# strap, 2.0 um, eight times in a bump pitch (6.25 um), which leaves 1.125 um
+# sets most of the drop from a bump to the partitions. Each takes 2.0 um
+# straps eight times in a bump pitch (6.25 um), which leaves 1.125 um
 # between the nets against the 1.0 um that wide metal needs. The M9 pairs
-# sit a quarter of their pitch either side of each bump's center, so every
-# pad covers two or three straps of its own net, whichever net it carries.
+# sit a quarter of their pitch either side of each bump's center, so the
+# center lines of three straps of its own net lie under every pad, whichever
+# net it carries.
 set top_pitch  [expr {$bump_pitch / 8}]
 set top_width  2.000
 set core_x     [ord::dbu_to_microns [$core xMin]]
