@@ -15,26 +15,57 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 
 # ---------------------------------------------------------------- bump plan
 # Bumps stand at a 50 um pitch over the whole die, centered on it, with VDD
-# and VSS alternating in a checkerboard. As many fit as have their whole pad
-# inside the die: eleven columns and seven rows on the die of 1.60:1. On the
-# die of 1.41:1 ten columns put one over each partition column's center
-# line, where the partitions' current enters the grid: with nine columns,
-# each 25 um off those lines, the workload dropped 2.659% (run C18), and
-# with ten 1.863% (run C24). On this die the nearest columns stand 15.4 um
-# off those lines.
+# and VSS alternating in a checkerboard, every pad wholly inside the die.
+# Sign-off takes each partition's current at its center, so the drop there
+# is lowest with a column of bumps over the partition column's center line,
+# where the M9 straps under the pads carry the current straight to it. Of
+# the column counts whose pads fit, the one that brings a column nearest to
+# both center lines is taken. On the die of 1.41:1 ten columns stood over
+# the center lines (the workload dropped 1.674%, run C43; with nine columns,
+# 25 um off, 2.659%, run C18). On the die of 1.60:1 the 269.1 um between the
+# center lines is no multiple of the pitch: eleven columns stand 15.4 um off
+# them and dropped 2.349% (VDD) and 2.490% (VSS) (run C50), ten stand
+# 9.6 um off.
 set block [ord::get_db_block]
 set die   [$block getDieArea]
 set core  [$block getCoreArea]
+
+set bank_centers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "jdir_bank"} {
+    set box [$inst getBBox]
+    lappend bank_centers [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  }
+}
+set bank_centers [lsort -unique -real $bank_centers]
+if {[llength $bank_centers] != 2} {
+  error "pdn: the partitions stand in [llength $bank_centers] columns, not 2"
+}
 
 set bump_pitch 50.0
 set pad_size   16.0
 set die_width  [ord::dbu_to_microns [$die xMax]]
 set die_height [ord::dbu_to_microns [$die yMax]]
 
-set bump_columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
-set bump_rows    [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
-set first_x [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
-set first_y [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+set most_columns [expr {int(($die_width - $pad_size) / $bump_pitch) + 1}]
+set best_offset  1e9
+foreach columns [list $most_columns [expr {$most_columns - 1}]] {
+  set x0 [expr {($die_width - ($columns - 1) * $bump_pitch) / 2}]
+  set offset 0.0
+  foreach center $bank_centers {
+    set remainder [expr {fmod($center - $x0, $bump_pitch)}]
+    set offset [expr {max($offset, min($remainder, $bump_pitch - $remainder))}]
+  }
+  if {$offset < $best_offset - 1e-6} {
+    set best_offset  $offset
+    set bump_columns $columns
+  }
+}
+set bump_rows [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
+set first_x   [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
+set first_y   [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
+puts [format "pdn: %d bump columns, %.1f um off the partition columns' center lines" \
+        $bump_columns $best_offset]
 
 # ---------------------------------------------------------------- core grid
 # Rails and the M5 and M6 straps stay in the spine and the channels, because
@@ -67,17 +98,6 @@ set top_offset [expr {round(1000.0 * fmod($first_x - $top_pitch / 4 - $core_x + 
 # every pin's middle has a via stack next to it. With the pairs 10.8 um
 # apart, that current ran up to 6.6 um along the 0.288 um pins first, and the
 # drop reached 6.87% (run C10).
-set bank_centers {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "jdir_bank"} {
-    set box [$inst getBBox]
-    lappend bank_centers [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  }
-}
-set bank_centers [lsort -unique -real $bank_centers]
-if {[llength $bank_centers] != 2} {
-  error "pdn: the partitions stand in [llength $bank_centers] columns, not 2"
-}
 lassign $bank_centers west_center east_center
 set m7_width   0.544
 set m7_spacing 0.096
