@@ -3,18 +3,18 @@ jdir_bank,bench_lookups_per_kcycle,8000
 jdir_bank,bench_rows_per_lookup,1.154
 jdir_bank,bench_rows_written_per_kcycle,2049
 jdir_bank,bench_subbanks,8
-jdir_bank,cell_area_um2,9277.53
-jdir_bank,core_area_um2,28784
-jdir_bank,die_area_um2,29150.7
+jdir_bank,cell_area_um2,9381.27
+jdir_bank,core_area_um2,28791.9
+jdir_bank,die_area_um2,29172.1
 jdir_bank,excepted_endpoints,0
 jdir_bank,exceptions,6
-jdir_bank,hold_slack_ns,0.00684
+jdir_bank,hold_slack_ns,0.006564
 jdir_bank,period_ns,0.909
-jdir_bank,power_mw,87.9069
-jdir_bank,setup_slack_ns,0.029764
+jdir_bank,power_mw,88.2393
+jdir_bank,setup_slack_ns,0.045784
 jdir_bank,synth_cells,63828
 jdir_bank,timed_endpoints,68499
-jdir_bank,wire_length_um,582550
+jdir_bank,wire_length_um,614629
 jdir_top,bench_lookups_per_kcycle,8000
 jdir_top,bench_rows_per_lookup,1.154
 jdir_top,bench_rows_written_per_kcycle,2049
