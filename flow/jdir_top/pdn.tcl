@@ -61,35 +61,11 @@ foreach columns [list $most_columns [expr {$most_columns - 1}]] {
     set bump_columns $columns
   }
 }
-# In a column the nets alternate from row to row, so a partition's center
-# gets the other net's bump from the row beyond the nearest one. Of the row
-# counts whose pads fit, the one whose farther row lies nearest is taken.
-set bank_rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "jdir_bank"} {
-    set box [$inst getBBox]
-    lappend bank_rows [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-}
-set bank_rows   [lsort -unique -real $bank_rows]
-set most_rows   [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
-set best_reach  1e9
-foreach rows [list $most_rows [expr {$most_rows - 1}]] {
-  set y0 [expr {($die_height - ($rows - 1) * $bump_pitch) / 2}]
-  set reach 0.0
-  foreach center $bank_rows {
-    set remainder [expr {fmod($center - $y0, $bump_pitch)}]
-    set reach [expr {max($reach, $remainder, $bump_pitch - $remainder)}]
-  }
-  if {$reach < $best_reach - 1e-6} {
-    set best_reach $reach
-    set bump_rows  $rows
-  }
-}
+set bump_rows [expr {int(($die_height - $pad_size) / $bump_pitch) + 1}]
 set first_x   [expr {($die_width - ($bump_columns - 1) * $bump_pitch) / 2}]
 set first_y   [expr {($die_height - ($bump_rows - 1) * $bump_pitch) / 2}]
-puts [format "pdn: %d bump columns, %.1f um off the partition columns' center lines;\
-  %d rows, the farther %.1f um from a partition's center" $bump_columns $best_offset $bump_rows $best_reach]
+puts [format "pdn: %d bump columns, %.1f um off the partition columns' center lines" \
+        $bump_columns $best_offset]
 
 # ---------------------------------------------------------------- core grid
 # Rails and the M5 and M6 straps stay in the spine and the channels, because
