@@ -841,19 +841,27 @@ up from the south edge the same way. M8 and M9 carry only power.
 
 The top's grid uses M9 and M8 straps, fed by bumps at 50 um pitch over the
 whole outline, VDD and VSS alternating in a checkerboard, each bump feeding
-the M9 straps under its pad. The grid of bumps is centered on the die and
-holds as many as have their whole 16 um pad inside it. The bump plan is
-given in the following table.
+the M9 straps under its pad. The grid of bumps is centered on the die, and
+every pad lies wholly inside it. Sign-off takes each partition's current at
+the partition's center, so the drop there is lowest with a column of bumps
+over the partition column's center line, where the M9 straps under the pads
+carry the current straight to it. The two center lines are 269.136 um
+apart, which is no multiple of the pitch: eleven columns, as many as fit,
+stand 15.4 um off them, and the grid dropped 2.349% (VDD) and 2.490% (VSS)
+at the workload's power (run C50), over the 1.9% share. Ten columns stand
+9.6 um off them, and the plan takes ten. The bump plan is given in the
+following table.
 
 ==============================================  ==============================
 Quantity                                        Value
 ==============================================  ==============================
-Columns, (538.272 - 16) / 50 + 1                11
+Columns, centered                               10 (11 fit)
 Rows, (336.420 - 16) / 50 + 1                   7
-Bumps                                           39 VDD, 38 VSS
-First bump center                               19.14, 18.21 um
-Pads' least distance from the die edge          11.1 um (x), 10.2 um (y)
-Feed points, 2 um apart on each pad's straps    936 VDD, 912 VSS
+Bumps                                           35 VDD, 35 VSS
+First bump center                               44.14, 18.21 um
+Pads' least distance from the die edge          36.1 um (x), 10.2 um (y)
+Columns' distance from the center lines         9.6 um
+Feed points, 2 um apart on each pad's straps    840 VDD, 840 VSS
 ==============================================  ==============================
 
 M8 and M9 carry only supply, in 2.0 um straps eight times in a bump pitch
@@ -890,7 +898,7 @@ Spine height                        80 um               111.78 um           111.
 Channel between partitions          12 um               4.32 um             4.32 um
 Die                                 526 x 324 um        499.392 x 353.7 um  538.272 x 336.42 um
 Aspect ratio                        1.62:1              1.41:1              1.60:1
-Bumps                               10 x 6              35 VDD, 35 VSS      39 VDD, 38 VSS
+Bumps                               10 x 6              35 VDD, 35 VSS      35 VDD, 35 VSS
 ==================================  ==================  ==================  ==================
 
 The partition's synthesized cells came out at 7,711.5 um2, against the
