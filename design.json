@@ -39,7 +39,10 @@
   "bench": {
     "top": "jdir_tb",
     "files": [
-      "tb/*.sv"
+      "tb/jdir_tb_pkg.sv",
+      "tb/jdir_chiplet.sv",
+      "tb/jdir_ref_model.sv",
+      "tb/jdir_tb.sv"
     ],
     "inc": [],
     "data": [],

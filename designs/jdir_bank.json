@@ -28,7 +28,10 @@
       "rtl/common/jdir_sync.sv",
       "rtl/common/jdir_sram_outstanding.sv",
       "rtl/top/*.sv",
-      "tb/*.sv"
+      "tb/jdir_tb_pkg.sv",
+      "tb/jdir_chiplet.sv",
+      "tb/jdir_ref_model.sv",
+      "tb/jdir_tb.sv"
     ],
     "inc": [],
     "data": [],

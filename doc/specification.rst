@@ -427,6 +427,24 @@ union of their sharers and their lines, or as invalid if none was found.
 
 A request that needs the engine while it is busy is retried (section 5.2).
 
+A valid line entry always belongs to a present line of a split region in its
+own sub-bank. A split installs entries only for present lines, and a line
+miss sets the present bit of the line whose entry it installs. An entry
+leaves the store in one of three ways. An eviction that empties it clears its
+present bit in the same row write, a merge deletes every entry it finds
+before it rewrites the region entry, and a split victim's entries are deleted
+by the engine. A line victim keeps its region's present bit, so a present
+line may have no entry, but never the reverse. There are two exceptions. The
+entries of a split victim outlive its region entry until the engine has
+deleted them, and the victim's in-flight entry locks them and holds back
+every request to its region meanwhile. The entries of a split region whose
+region entry holds a double error stay until the next reset sweep, but every
+request to that region misses in a set holding a double error and is
+answered with ``ERROR``. A lookup that is served therefore never finds a line
+entry for a line that its region entry does not mark present. For the same
+reason, a line miss or a line install never finds an entry of its own line
+except one with a double error, which makes a request's miss an ``ERROR``.
+
 
 6 Clocks and modes
 ==================

@@ -8,11 +8,12 @@ Jacobsite-DIR verification
 
 The top-level testbench ``jdir_tb`` drives ``jdir_top`` (instance ``dut``)
 through eight chiplet partner models and checks every flit against a
-reference model written from the Jacobsite-DIR interface alone. It reaches
-nothing inside the block, overrides no parameter and writes no file. Each run
-is one ``+test`` entry, prints a summary line and ends with ``BENCH PASS`` or
-``BENCH FAIL``. The sign-off simulator builds it with ``--binary --timing``
-and appends ``+period_ns`` to every run.
+reference model written from the Jacobsite-DIR interface alone. It overrides
+no parameter and writes no file. Inside the block it reaches only the SRAM
+and register-file models, through a package that they share with it (section
+1.6). Each run is one ``+test`` entry, prints a summary line and ends with
+``BENCH PASS`` or ``BENCH FAIL``. The sign-off simulator builds it with
+``--binary --timing`` and appends ``+period_ns`` to every run.
 
 
 1 Testbench
@@ -22,16 +23,20 @@ and appends ``+period_ns`` to every run.
 ---------
 
 The testbench consists of the files in the following table, compiled after
-the RTL and the SRAM models of ``tb/macros``. The file order matters, because
-each package imports the one before it.
+the RTL and the macro models of ``tb/macros``. The file order matters,
+because each package imports the one before it. Each macro model includes
+``tb/jdir_tb_pkg.sv`` itself, so the package is present in every build that
+takes a model, with or without the testbench, and its guard keeps the
+testbench's own entry from compiling it twice.
 
-=========================  ====================================================
-File                       Contents
-=========================  ====================================================
-``tb/jdir_chiplet.sv``     Package ``jdir_chiplet_pkg``: flit builders, the scoreboard interface and the chiplet partner model
-``tb/jdir_ref_model.sv``   Package ``jdir_ref_model_pkg``: address hash, the exact directory model and the scoreboard
-``tb/jdir_tb.sv``          Module ``jdir_tb``: clocks, the block, the channel driver, the test register driver and the tests
-=========================  ====================================================
+===========================  ====================================================
+File                         Contents
+===========================  ====================================================
+``tb/jdir_tb_pkg.sv``        Package ``jdir_tb_pkg``: the register of macro models, their stored words, upsets and clock records, and the SEC-DED code
+``tb/jdir_chiplet.sv``       Package ``jdir_chiplet_pkg``: flit builders, the scoreboard interface and the chiplet partner model
+``tb/jdir_ref_model.sv``     Package ``jdir_ref_model_pkg``: address hash, the exact directory model and the scoreboard
+``tb/jdir_tb.sv``            Module ``jdir_tb``: clocks, the block, the channel driver, the test register driver and the tests
+===========================  ====================================================
 
 1.2 Clocks and stimulus timing
 ------------------------------
@@ -100,6 +105,9 @@ Configuration                           Register reads return the values of sect
 Pass-through                            ``pt_out`` equals ``pt_in`` of the previous cycle in the functional mode.
 Test register                           Captured values match section 5.4 and ``tap_tdo`` changes only while ``tck`` is low.
 Mode change                             An assertion, active in every run, fails when the bench's copy of the update stage changes while ``clk`` or ``shift_clk`` runs or is high.
+Macro models                            At 0.5 ns every macro model has entered itself, the names give 16 region and 16 line SRAMs, two of each in every sub-bank, and every clock group has a macro (section 1.6).
+Group clocks                            While the bench's copy of ``shift_select`` is low, every macro's clock equals ``clk`` 0.45 of a period after each ``clk`` edge. While it is high, every macro's clock equals ``shift_clk`` 2.25 ns after each ``shift_clk`` edge, and on a rising edge no group rises before ``shift_clk`` or before the last macro of the group below it (specification, section 6.4).
+Line entries                            Each time the bench waits for a quiet block after the sweep, every line entry that decodes without a double error and is not invalid belongs to its own sub-bank and to a present line of a split region in its set, unless a region way of that set holds a double error (specification, section 5.6).
 Watchdog                                A run fails after 4,000 cycles without an egress flit while requests are outstanding, after 200,000 cycles, or after 5 ms of simulated time.
 ======================================  ==============================================================================
 
@@ -135,6 +143,35 @@ figure. A miss allocation, an update that changes an entry and an eviction
 each count one row. A line miss in a split region and an eviction that
 empties a line entry count two (line and region), a split one plus one for
 each present line, and a merge one plus one for each line entry. This is the bench's own count, not a measurement of the block.
+
+1.6 Macro models
+----------------
+
+The SRAM and register-file models of ``tb/macros`` serve the RTL and every
+netlist, and the testbench reaches them only through ``jdir_tb_pkg``. At
+time 0 each model enters its own ``%m`` name and its module name into the
+package and keeps the index it is given. The testbench reads the bank, the
+sub-bank and the store index from the name (``u_bank``, ``g_subbank`` and
+``g_store``), which the netlists keep in their flattened names. Region way
+2m + h is half h of region SRAM m, and line way m is line SRAM m. The
+register files carry the group 0 clock and the SRAMs of ``u_bankN`` the
+clock of group N + 1. The items of the package are given in the following
+table.
+
+=========================  ===========  ========================================================================
+Item                       Written by   Use
+=========================  ===========  ========================================================================
+``record_words``           testbench    Set at time 0; each SRAM model then copies every word it writes into ``stored_word``
+``stored_word``            models       Stored words of every SRAM, read by the line-entry check and the ECC test
+``record_clocks``          testbench    Set at time 0; each model then records its clock in ``clock_level`` and ``clock_rise``
+``clock_level``            models       Level of each macro's clock after its last edge
+``clock_rise``             models       Time of each macro's last rising clock edge
+``ask_upset``, ``upsets``  testbench    One stored bit of one word of one SRAM to invert, and the number still pending
+=========================  ===========  ========================================================================
+
+An SRAM model inverts the asked bit at its next clock edge without a write,
+in its memory and in ``stored_word``, and counts the upset as taken. While
+the testbench asks for nothing, the models store and read exactly as before.
 
 2 Runs
 ======
@@ -243,6 +280,22 @@ exact checks and latency checks.
        miss in either region's line set gets ``ERROR``, a hit on the other
        way is served), a single error in a line entry, and the error flags in
        the test register.
+
+       Last, after ``rst_n``, a single error on each of the 64 stored bits
+       of every region way and line way, in all eight sub-banks at once
+       (3,072 errors in 384 steps), put in by the SRAM models. Each sub-bank
+       holds four exclusive regions of chiplet 6 in set 100 + s and the line
+       0 entries of two split regions in one line set. A step inverts the
+       bit, reads the entry by an I/O read, which is checked exactly, and
+       then rewrites the row. For a region way the region in the other way
+       of the row is extended or trimmed, and the errored way must be
+       written back as it was before the error. For a line way chiplet 5
+       joins or leaves the entry, and the word written must be the code of
+       the updated entry. For data bit k < 16 of a region the I/O read asks
+       for line k, so that every present bit shows. ``ECC_CORRECTED`` must
+       equal two counts per error after every step, one for the I/O read
+       and one for the rewrite (interface, section 5.2), and
+       ``ECC_UNCORRECTABLE`` must read 0 at the end.
    * - ``+test=credits``
      - A partner with 4 egress credits and one with 15, each withholding, gets
        exactly that many flits. Chiplet 7 owns twelve regions and shares a
@@ -291,31 +344,30 @@ Figure                          Value        Run               Note
 ----------------------
 
 The results on the RTL in the sign-off simulator (Verilator 5.046) are given
-in the following table, from run B5 with the top's sign-off configuration.
-The partition's configuration in the same run gave the same cycles and
-results. All eleven runs took 11.7 s of simulation together at the top and
-11.1 s at the partition.
+in the following table, from run B7 with the top's sign-off configuration.
+The partition's configuration in run B6 gave the same cycles and results.
+All eleven runs took 13.5 s of simulation together at the top and 10.6 s at
+the partition.
 
 =======================================  ========  ======  ======================================
 Run                                      Cycles    Time    Result
 =======================================  ========  ======  ======================================
-``+test=workload``                       3,276     0.4 s   pass, 20,448 exact checks
+``+test=workload``                       3,276     0.5 s   pass, 20,448 exact checks
 ``+test=mixed``                          4,167     0.5 s   pass
 ``+test=shift``                          2,366     0.4 s   pass
-``+test=resets``                         17,039    1.5 s   pass
-``+test=tap``                            5,148     0.5 s   pass
-``+test=collisions``                     24,201    1.9 s   pass, 1,255 exact and 200 latency checks
-``+test=ecc``                            11,684    1.1 s   pass, 351 exact checks
-``+test=credits``                        11,555    1.1 s   pass
-``+test=random +seed=1``                 12,793    1.4 s   pass, 5,000 exact checks
+``+test=resets``                         17,039    1.3 s   pass
+``+test=tap``                            5,148     0.4 s   pass
+``+test=collisions``                     26,078    2.5 s   pass, 1,847 exact and 216 latency checks
+``+test=ecc``                            27,486    2.7 s   pass, 6,623 exact checks
+``+test=credits``                        11,555    1.0 s   pass
+``+test=random +seed=1``                 12,793    1.1 s   pass, 5,000 exact checks
 ``+test=random +seed=2 +pool=victim``    16,031    1.6 s   pass
-``+test=random +seed=4 +pool=victim``    16,836    1.4 s   pass
+``+test=random +seed=4 +pool=victim``    16,836    1.5 s   pass
 =======================================  ========  ======  ======================================
 
-The tests added to the ``collisions`` run for runs M6 and M7 (section 4.5)
-bring it to 26,078 cycles, with 1,847 exact and 216 latency checks, and it
-passes. The other runs are unchanged. All eleven runs took 10.7 s of
-simulation together in the partition's run M6.
+The test of every stored bit, added to the ``ecc`` run for runs M8 and M9,
+takes 15,802 of its cycles. It reported 3,072 upsets taken in 384 steps and
+``ECC_CORRECTED`` at 6,144 at both levels.
 
 4.2 Random start states
 -----------------------
@@ -331,13 +383,23 @@ from time 0, every run from all ones failed in the first cycles of
 block in a test mode. The gate-level runs of sign-off were not made,
 because no synthesized or layout netlist was built for these runs.
 
+The gate-level runs of sign-off were not made for runs B6 and B7 either. To
+see that the macro models enter themselves under names that the testbench
+reads in flattened netlists, the testbench of runs B6 and B7 was built by
+hand as those runs build it, with the synthesized netlist of the partition
+and, in a second build, of the top ahead of the RTL, both from the working
+layout build of the day. From random values (``+verilator+rand+reset+2``),
+the ``ecc``, ``shift`` and ``mixed`` runs passed on the partition's netlist
+and the ``ecc``, ``shift`` and ``workload`` runs on the top's, each
+``ecc`` run with 3,072 upsets taken.
+
 4.3 Misses
 ----------
 
-No run misses on the RTL in run B5. The region-set walk failed in run B3
-because the bench judged a step before the victim's ``INVALIDATE`` had left
-the block, and the bench has waited for a quiet block before judging since
-run B4 (record of run B4).
+No run misses on the RTL in runs B6 and B7. The region-set walk failed in
+run B3 because the bench judged a step before the victim's ``INVALIDATE``
+had left the block, and the bench has waited for a quiet block before
+judging since run B4 (record of run B4).
 
 4.4 Checks seen to fail
 -----------------------
@@ -390,6 +452,21 @@ Latency, line miss with every entry in use             Partition mutant 96 of th
 Read behind row writes while its region is evicted     Top mutant 99 of the control draw (stage-6 kill taken without its valid, sub-bank 7, so a read that was never looked up is answered twice)
 =====================================================  ==============================================================================
 
+The checks and tests added for runs M8 and M9 were seen to fail on copies
+of the RTL changed by hand, as the following table gives. Each copy was
+built and run as runs B6 and B7 build the testbench, and no other check
+failed in the runs named.
+
+=====================================================  ==============================================================================
+Check or test                                          Failed with
+=====================================================  ==============================================================================
+Single error on every stored bit (``ecc``)             Correction of data bit 42 left out in region way 2 of sub-bank 0 of every bank (partition mutant 25): ``IO_DATA`` of the region in state 0 where state 2 was expected, and ``sub-bank 0 region way 2, stored bit 42 in error: written back as 2000041eb2400001, stored before 4200001eb2400001``, in global sub-banks 0, 2, 4 and 6
+Group clocks, level (``shift``)                        Input of the fourth buffer in the last stage of stagger step 3 inverted (top mutant 25 of run M7): ``group 3 clock is 0 while shift_clk is 1``
+Group clocks, order (``shift``)                        Clock of group 2 delayed by 0.1 ns after its tap, so that group 3 leads it: ``group 3 clock rose at 1087.500 ns, before group 2 at 1087.600 ns``
+Line entries (eight runs)                              Line deletes (merge and split victim) that write nothing, in every run but ``workload``, ``ecc`` and ``credits``: ``stale line entry in sub-bank 7 way 0 set 160: line 000001425a0 (state 1, sharers 00001000) is not a present line of a split region``
+Macro models                                           The store generate block renamed: ``macro ... g_storage[0].u_region.u_macro (fakeram_256x128) has no bank, sub-bank and store index in its name``
+=====================================================  ==============================================================================
+
 Mutants 96 and 99 were also applied by hand to a copy of the RTL, each only
 in the instance that its draw names (sub-bank 0 of ``u_bank0`` and sub-bank
 1 of ``u_bank3``). The ``collisions`` run then failed with ``chiplet 6 tag
@@ -399,38 +476,44 @@ in the instance that its draw names (sub-bank 0 of ``u_bank0`` and sub-bank
 4.5 Coverage and mutants
 ------------------------
 
-Sign-off measures both only when every run passes. Their results in run M7
-(top) and run M6 (partition), on the testbench with the tests of section 2
-added for them, are given in the following table. Coverage is the same as
-in run M5.
+Sign-off measures both only when every run passes. Their results in runs
+B7 and M9 (top) and runs B6 and M8 (partition), on the testbench with the
+macro-model checks of section 1.4 and the test of every stored bit of
+section 2, are given in the following table.
 
 =============================  =========================  =========================
 Check                          Top                        Partition
 =============================  =========================  =========================
-Line coverage (bar 90%)        99.3% (1,382 of 1,392)     98.9% (937 of 947)
-Branch coverage (bar 90%)      99.0% (498 of 503)         98.5% (331 of 336)
-Mutants, all modules (bar 26)  29 of 30                   27 of 30
+Line coverage (bar 90%)        99.4% (1,383 of 1,392)     99.0% (938 of 947)
+Branch coverage (bar 90%)      99.2% (499 of 503)         98.8% (332 of 336)
+Mutants, all modules (bar 26)  30 of 30                   28 of 30
 Mutants, control (bar 14)      20 of 20                   20 of 20
 =============================  =========================  =========================
 
-The same five points stay unreached at both levels: a waiting entry whose
-blocker is freed as it is killed (``jdir_inflight_table``), two region
-rewrites and a line double-error branch (``jdir_lookup_pipe``), and a merge
-that finds no line entry (``jdir_split_merge``).
+The same four points stay unreached at both levels: a waiting entry whose
+blocker is freed as it is killed (``jdir_inflight_table``), a merge that
+rewrites its region as invalid and a line double-error branch of a delete
+(``jdir_lookup_pipe``), and a merge that finds no line entry
+(``jdir_split_merge``). The test of every stored bit now reaches the fifth
+point of run M5, an eviction by the only holder that leaves other lines
+present.
 
-The mutant draws are those of run B4, because the RTL has not changed. The
-tests of section 2 that were added for run B5 catch top mutants 5, 13, 22
-and 23 and partition mutants 0, 17, 23 and 28 of the draw for all modules,
-which survived run B4 or, for partition mutant 23, the first run of the new
-tests. The mutants that survive are given in the following table with the
-reason that no test catches them.
+The partition's draw in run M8 equals that of runs M5 to M7, and partition
+mutant 25 is now caught by the ``ecc`` run. The top's draw in run M9 differs
+from that of run M7 in one mutant, because the stagger chain was lengthened
+before it. Top mutant 25 of run M7 (an input of the fourth buffer in the
+last stage of step 3 inverted) is no longer drawn, and it was applied by
+hand instead (section 4.4). The place of the draw is taken by mutant 14, a
+buffer input in the first stage of step 3 stuck at 1, which the group clock
+check catches in the ``shift`` run (``group 3 clock rose at 1073.700 ns,
+before shift_clk at 1087.500 ns``). Top mutants 14 to 24 of run M7 are
+numbers 15 to 25 in run M9, and the control draw is unchanged. The mutants
+that survive are given in the following table with the reason that no test
+catches them.
 
 =========  ======  ==================================================  ==================================================================================
 Level      Mutant  Change                                              Reason
 =========  ======  ==================================================  ==================================================================================
-Top        25      Last buffer of stagger step 3 inverted, so the      The RTL has no scan chains and ties the partitions' ``scan_out`` low, and the
-                   shift clocks of ``u_bank2`` and ``u_bank3`` are     interface defines no state after the shift mode until ``rst_n``. No port shows
-                   inverted                                            the polarity of a partition's shift clock.
 Partition  14      ``split_line`` stuck at 1 in the line hit, odd      A line entry exists only for a present line of a split region. An entry is
                    sub-banks, so a line entry hits in any region       deleted with its present bit, a merge deletes the entries it finds and a split
                                                                        victim deletes every entry of its region, so no request sequence reaches a
@@ -438,9 +521,17 @@ Partition  14      ``split_line`` stuck at 1 in the line hit, odd      A line en
 Partition  16      The line way taken for a line that already has an   A line miss of a request that finds its own entry is a hit, or gets ``ERROR``
                    entry is always way 0, even sub-banks               if the entry has a double error, before a way is chosen, and a split installs
                                                                        only lines of a region that had no line entries.
-Partition  25      Correction of data bit 42 (tag bit 15) lost in      The injection of the interface, section 5.3, flips only stored bits 0 and 1, so
-                   region way 2, even sub-banks                        no run can put a single error on bit 42.
 =========  ======  ==================================================  ==================================================================================
+
+Partition mutants 14 and 16 need a line entry whose line is not present in a
+split region. The line-entry check of section 1.4 fails if one ever appears,
+and every run passed with either mutant switched on in run M8, so the check
+stands as an assertion of that rule and cannot catch them. The rule follows
+from sections 5.4 and 5.6 of the specification, which leave no such entry
+once the split/merge engine is idle, except one that no request can reach (a
+split victim's entries until the engine deletes them, and the entries of a
+region whose own entry holds a double error). It should be stated there as a
+paragraph of its own.
 
 Top mutant 99 and partition mutant 96 of the control draw survived run M5.
 Both change an output only when a victim is chosen under a full in-flight
@@ -456,16 +547,31 @@ request gets a second in-flight entry and is answered twice.
 5 Limits of the bench
 =====================
 
-The bench does not check ``scan_out``, because the RTL has no scan chains.
-A victim choice is not predicted, so regions in overflowing sets get the
-coherence checks but not the exact ones. The walk checks only the property of
-a 3-bit tree that the two regions used last are kept, and only in sets 139
-and 167. The line-set eviction is checked in one line set of each sub-bank,
-and the limits of the in-flight table only with reads that wait for
-acknowledgments. ECC counters are checked against a range, because the interface
-does not say whether a lookup that reads an errored row more than once
-counts it more than once. The random start states of section 4.2 were
-applied by hand and are not part of the runs.
+The bench does not check ``scan_out``, because the RTL has no scan chains. A
+victim choice is not predicted, so regions in overflowing sets get the
+coherence checks but not the exact ones. The walk checks only the property
+of a 3-bit tree that the two regions used last are kept, and only in sets
+139 and 167. The line-set eviction is checked in one line set of each
+sub-bank, and the limits of the in-flight table only with reads that wait
+for acknowledgments. ECC counters are checked against a range, because the
+interface does not say whether a lookup that reads an errored row more than
+once counts it more than once. Only the test of every stored bit checks an
+exact count, where each error is read once by the I/O read and once by the
+rewrite. The random start states of section 4.2 were applied by hand and are
+not part of the runs.
+
+The group clocks are judged in a simulation without cell delays, so the
+order check can find an inverted, stuck or wrongly sourced group clock but
+not a short stagger step, which is left to the project's clock check on the
+layout. The group clock check sees only the clock pins of the macro models,
+so the flip-flops of a group are judged through the macros that share its
+clock. The single errors of the ``ecc`` run are put in by the SRAM models,
+so they stand in for the upsets of a real array but do not go through the
+injection of the interface, section 5.3, which the earlier parts of the run
+use. The macro models include ``tb/jdir_tb_pkg.sv`` by a path relative to
+their own folder, which the simulator of the project's own tests resolves
+there and the sign-off's resolves from the RTL folders among its include
+paths. A build that gives neither would not find the package.
 
 6 Open points of the interface
 ==============================

@@ -9,6 +9,7 @@ module jdir_tb;
   import jdir_pkg::*;
   import jdir_ref_model_pkg::*;
   import jdir_chiplet_pkg::*;
+  import jdir_tb_pkg::*;
 
   // ==========================================================================
   // Clocks
@@ -248,6 +249,163 @@ module jdir_tb;
     stop_clocks();
     tap_access({5'b00000, mode}, captured);
   endtask
+
+  // ==========================================================================
+  // Macro models
+  // ==========================================================================
+
+  // The models enter themselves into jdir_tb_pkg at time 0. Their names give
+  // the bank, sub-bank and store index, in the RTL and in the netlists. Region
+  // way 2m + h is half h of region SRAM m, line way m is line SRAM m. The
+  // register files carry the group 0 clock, the SRAMs of u_bankN group N + 1.
+  int region_macro [TOTAL_SUBBANKS][2];
+  int line_macro   [TOTAL_SUBBANKS][2];
+  int macro_group  [$];
+
+  initial begin
+    record_words  = 1'b1;
+    record_clocks = 1'b1;
+  end
+
+  function automatic void map_macros();
+    int per_group [SCAN_GROUPS];
+    int regions;
+    int lines;
+
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int m = 0; m < 2; m++) begin
+        region_macro[s][m] = -1;
+        line_macro[s][m]   = -1;
+      end
+    for (int g = 0; g < SCAN_GROUPS; g++)
+      per_group[g] = 0;
+    regions = 0;
+    lines   = 0;
+    macro_group.delete();
+
+    for (int i = 0; i < macro_name.size(); i++) begin
+      int bank;
+      int subbank;
+      int store;
+      int group;
+      bank    = name_index(macro_name[i], "u_bank");
+      subbank = name_index(macro_name[i], "g_subbank");
+      store   = name_index(macro_name[i], "g_store");
+      group   = -1;
+      if (macro_type[i] == "fakeregfile_128x64") begin
+        group = 0;
+      end else if (bank < 0 || bank >= BANKS || subbank < 0 || subbank >= SUBBANKS || store < 0 || store > 1) begin
+        fail($sformatf("macro %s (%s) has no bank, sub-bank and store index in its name", macro_name[i], macro_type[i]));
+      end else if (macro_type[i] == "fakeram_256x128" && region_macro[bank * SUBBANKS + subbank][store] < 0) begin
+        region_macro[bank * SUBBANKS + subbank][store] = i;
+        group = bank + 1;
+        regions++;
+      end else if (macro_type[i] == "fakeram_256x64" && line_macro[bank * SUBBANKS + subbank][store] < 0) begin
+        line_macro[bank * SUBBANKS + subbank][store] = i;
+        group = bank + 1;
+        lines++;
+      end else begin
+        fail($sformatf("macro %s (%s) is not a free region or line store", macro_name[i], macro_type[i]));
+      end
+      macro_group.push_back(group);
+      if (group >= 0)
+        per_group[group]++;
+    end
+
+    if (regions != 2 * TOTAL_SUBBANKS || lines != 2 * TOTAL_SUBBANKS)
+      fail($sformatf("macro models: %0d region and %0d line SRAMs, expected %0d of each",
+                     regions, lines, 2 * TOTAL_SUBBANKS));
+    for (int g = 0; g < SCAN_GROUPS; g++)
+      if (per_group[g] == 0)
+        fail($sformatf("no macro model has the group %0d clock", g));
+  endfunction
+
+  function automatic bit [63:0] region_word(int s, int way, int set);
+    bit [127:0] row;
+    row = macro_word(region_macro[s][way / 2], set);
+    return row[64 * (way % 2) +: 64];
+  endfunction
+
+  function automatic bit [63:0] line_word(int s, int way, int set);
+    bit [127:0] word;
+    word = macro_word(line_macro[s][way], set);
+    return word[63:0];
+  endfunction
+
+  function automatic void region_upset(int s, int way, int set, int position);
+    ask_upset(region_macro[s][way / 2], set, 64 * (way % 2) + position);
+  endfunction
+
+  function automatic void line_upset(int s, int way, int set, int position);
+    ask_upset(line_macro[s][way], set, position);
+  endfunction
+
+  // ==========================================================================
+  // Group clocks
+  // ==========================================================================
+
+  // Each macro model records the level and last rising edge of its clock.
+  // The groups are judged just before the next edge of their source, so that
+  // the stagger has settled. In shift no group may rise before shift_clk or
+  // before a lower group has risen everywhere.
+  localparam realtime SHIFT_SETTLE_NS = 2.25;
+
+  function automatic void check_group_clocks(logic source, string source_name, realtime edge_time, bit order);
+    realtime earliest [SCAN_GROUPS];
+    realtime latest   [SCAN_GROUPS];
+    bit      seen     [SCAN_GROUPS];
+
+    for (int g = 0; g < SCAN_GROUPS; g++)
+      seen[g] = 1'b0;
+    for (int i = 0; i < macro_group.size(); i++) begin
+      int g;
+      g = macro_group[i];
+      if (g < 0)
+        continue;
+      if (clock_level[i] !== source) begin
+        fail($sformatf("group %0d clock is %b while %s is %b (%s)", g, clock_level[i], source_name, source, macro_name[i]));
+        return;
+      end
+      if (!seen[g] || clock_rise[i] < earliest[g])
+        earliest[g] = clock_rise[i];
+      if (!seen[g] || clock_rise[i] > latest[g])
+        latest[g] = clock_rise[i];
+      seen[g] = 1'b1;
+    end
+
+    if (!order || source !== 1'b1)
+      return;
+    for (int g = 0; g < SCAN_GROUPS; g++) begin
+      if (seen[g] && earliest[g] < edge_time)
+        fail($sformatf("group %0d clock rose at %.3f ns, before shift_clk at %.3f ns", g, earliest[g], edge_time));
+      if (g > 0 && seen[g] && seen[g - 1] && earliest[g] < latest[g - 1])
+        fail($sformatf("group %0d clock rose at %.3f ns, before group %0d at %.3f ns", g, earliest[g], g - 1, latest[g - 1]));
+    end
+  endfunction
+
+  always @(shift_clk) begin
+    realtime edge_time;
+    logic    level;
+    edge_time = $realtime;
+    level     = shift_clk;
+    if (mode_model[2]) begin
+      #(SHIFT_SETTLE_NS);
+      if (shift_clk === level)
+        check_group_clocks(level, "shift_clk", edge_time, 1'b1);
+    end
+  end
+
+  always @(clk) begin
+    realtime edge_time;
+    logic    level;
+    edge_time = $realtime;
+    level     = clk;
+    if (!mode_model[2]) begin
+      #(0.45 * period_ns);
+      if (clk === level)
+        check_group_clocks(level, "clk", edge_time, 1'b0);
+    end
+  end
 
   // ==========================================================================
   // Channel driver, reset monitor and pass-through check
@@ -507,7 +665,51 @@ module jdir_tb;
         finish_run();
       end
     end
+    check_line_entries();
   endtask
+
+  // Without traffic every line entry that reads without a double error
+  // belongs to a present line of a split region in its own sub-bank. A
+  // split victim's entries outlive its region entry until the engine has
+  // deleted them, and the engine's region invalidation follows the deletes,
+  // so the check waits for an idle block. A set holding a double error may
+  // have lost the region entry, so its lines are left out.
+  function automatic void check_line_entries();
+    if (!sweep_seen)
+      return;
+    for (int s = 0; s < TOTAL_SUBBANKS; s++)
+      for (int way = 0; way < 2; way++)
+        for (int set = 0; set < 256; set++) begin
+          bit [56:0] entry;
+          bit        single;
+          bit        double;
+          bit [41:0] line;
+          bit        found;
+          bit        lost;
+          if (line_word(s, way, set) == '0)
+            continue;
+          ecc_decode(line_word(s, way, set), entry, single, double);
+          if (double || entry[LE_STATE_LSB +: 3] == LINE_INVALID)
+            continue;
+          line  = {entry[LE_TAG_LSB +: LINE_TAG_BITS], 8'(set)};
+          found = 1'b0;
+          lost  = 1'b0;
+          for (int w = 0; w < 4; w++) begin
+            bit [56:0] region;
+            ecc_decode(region_word(s, w, line[11:4]), region, single, double);
+            if (double)
+              lost = 1'b1;
+            else if (region[RE_TAG_LSB +: REGION_TAG_BITS] == line[41:12]
+                     && region[RE_STATE_LSB +: 3] == REGION_SPLIT && region[RE_PRESENT_LSB + line[3:0]])
+              found = 1'b1;
+          end
+          if (entry[56:45] != '0 || int'(subbank_of(line)) != s)
+            fail($sformatf("sub-bank %0d line way %0d set %0d holds %h for line %h", s, way, set, entry, line));
+          else if (!found && !lost)
+            fail($sformatf("stale line entry in sub-bank %0d way %0d set %0d: line %h (state %0d, sharers %b) is not a present line of a split region",
+                           s, way, set, line, entry[LE_STATE_LSB +: 3], entry[LE_SHARERS_LSB +: 8]));
+        end
+  endfunction
 
   task automatic issue(int c, bit [3:0] op, bit [41:0] line, longint not_before = 0);
     chip[c].push(request_flit(op, 8'h00, line), not_before);
@@ -1541,6 +1743,183 @@ module jdir_tb;
     expect_errors(0, "hits after the misses");
   endtask
 
+  // Every request of the previous step answered, without the quiet wait
+  task automatic wait_answered(int limit = 2000);
+    int waited;
+    waited = 0;
+    while (!all_idle()) begin
+      @(posedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("requests not answered in %0d cycles (%0d outstanding)", limit, model.outstanding()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Upsets asked of the macro models, taken at their next unwritten edge
+  task automatic wait_upsets();
+    int waited;
+    waited = 0;
+    while (upsets != 0) begin
+      @(posedge clk);
+      waited++;
+      if (waited > 4) begin
+        fail($sformatf("%0d upsets not taken by the macro models", upsets));
+        finish_run();
+      end
+    end
+  endtask
+
+  // A single error on each of the 64 stored bits of each region way and
+  // line way, in every sub-bank at once, put into the SRAM by its model. A
+  // read that does not write leaves the error in place, so the I/O read and
+  // the update behind it both count it. The I/O read of line k shows present
+  // bit k, the other fields show in every I/O read, and the stored word after
+  // the update shows every bit of the corrected entry.
+  localparam int EVERY_BIT_SET = 100;
+
+  task automatic ecc_every_bit();
+    bit [41:0] region [TOTAL_SUBBANKS][4];
+    int        region_way [TOTAL_SUBBANKS][4];
+    bit        extended [TOTAL_SUBBANKS][4];
+    bit [41:0] r [TOTAL_SUBBANKS];
+    bit [41:0] q [TOTAL_SUBBANKS];
+    bit [41:0] line_at [TOTAL_SUBBANKS][2];
+    bit        added [TOTAL_SUBBANKS][2];
+    bit [63:0] stored [TOTAL_SUBBANKS];
+    bit [31:0] data;
+    int        corrected;
+    int        batches;
+
+    // Four exclusive regions of chiplet 6 in one set, and two split regions
+    // whose line 0 entries fill one line set
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      for (int k = 0; k < 4; k++) begin
+        region[s][k]   = line_of(s, EVERY_BIT_SET + s, 120 + k, 0);
+        extended[s][k] = 1'b0;
+        issue(6, OP_WRITE, region[s][k]);
+      end
+      r[s] = line_of(s, 160 + s, 104, 0);
+      q[s] = line_of(s, 176 + s, 104, 0);
+      issue(2, OP_READ, r[s]);
+      issue(3, OP_READ, r[s]);
+      issue(2, OP_READ, q[s]);
+      issue(3, OP_READ, q[s]);
+    end
+    wait_idle();
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      issue(4, OP_WRITE, r[s] + 1);
+      issue(4, OP_WRITE, q[s] + 1);
+    end
+    wait_idle();
+
+    // Find each entry's way, and see that it is stored as the entry formats give
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      for (int w = 0; w < 4; w++)
+        region_way[s][w] = -1;
+      for (int k = 0; k < 4; k++)
+        for (int w = 0; w < 4; w++)
+          if (region_word(s, w, EVERY_BIT_SET + s)
+              == ecc_encode({region[s][k][41:12], REGION_EXCLUSIVE, 8'b0100_0000, 16'h0001}))
+            region_way[s][w] = k;
+      for (int w = 0; w < 4; w++)
+        if (region_way[s][w] < 0)
+          fail($sformatf("sub-bank %0d set %0d way %0d holds %h, none of the four regions written",
+                         s, EVERY_BIT_SET + s, w, region_word(s, w, EVERY_BIT_SET + s)));
+      for (int w = 0; w < 2; w++) begin
+        added[s][w] = 1'b0;
+        if (line_word(s, w, r[s][7:0]) == ecc_encode({12'd0, r[s][41:8], LINE_SHARED, 8'b0000_1100}))
+          line_at[s][w] = r[s];
+        else if (line_word(s, w, r[s][7:0]) == ecc_encode({12'd0, q[s][41:8], LINE_SHARED, 8'b0000_1100}))
+          line_at[s][w] = q[s];
+        else
+          fail($sformatf("sub-bank %0d line set %0d way %0d holds %h, neither line entry written",
+                         s, r[s][7:0], w, line_word(s, w, r[s][7:0])));
+      end
+    end
+    if (model.errors != 0)
+      return;
+
+    cfg_write(0, CFG_ECC_CORRECTED, 32'h0);
+    corrected    = 0;
+    batches      = 0;
+    upsets_taken = 0;
+
+    // Region ways. The update extends or trims the region in the other way
+    // of the row, which writes the errored way back as it was before.
+    for (int w = 0; w < 4; w++)
+      for (int b = 0; b < 64; b++) begin
+        for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+          stored[s] = region_word(s, w, EVERY_BIT_SET + s);
+          region_upset(s, w, EVERY_BIT_SET + s, b);
+        end
+        wait_upsets();
+        batches++;
+        for (int s = 0; s < TOTAL_SUBBANKS; s++)
+          issue(s, OP_IOREAD, region[s][region_way[s][w]] + ((b < 16) ? b : 0));
+        wait_answered();
+        for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+          int k;
+          k = region_way[s][w ^ 1];
+          issue(6, extended[s][k] ? OP_EVICT : OP_WRITE, region[s][k] + 1);
+          extended[s][k] = !extended[s][k];
+        end
+        wait_answered();
+        tick(2);
+        for (int s = 0; s < TOTAL_SUBBANKS; s++)
+          if (region_word(s, w, EVERY_BIT_SET + s) != stored[s])
+            fail($sformatf("sub-bank %0d region way %0d, stored bit %0d in error: written back as %h, stored before %h",
+                           s, w, b, region_word(s, w, EVERY_BIT_SET + s), stored[s]));
+        corrected += 2 * TOTAL_SUBBANKS;
+        model.corrected_min = corrected;
+        model.corrected_max = corrected;
+        cfg_read(0, CFG_ECC_CORRECTED, data);
+      end
+
+    // Line ways. Chiplet 5 joins and leaves the errored entry in turn, and
+    // the rewritten word must be the code of the updated entry.
+    for (int w = 0; w < 2; w++)
+      for (int b = 0; b < 64; b++) begin
+        for (int s = 0; s < TOTAL_SUBBANKS; s++)
+          line_upset(s, w, r[s][7:0], b);
+        wait_upsets();
+        batches++;
+        for (int s = 0; s < TOTAL_SUBBANKS; s++)
+          issue(s, OP_IOREAD, line_at[s][w]);
+        wait_answered();
+        for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+          issue(5, added[s][w] ? OP_EVICT : OP_READ, line_at[s][w]);
+          added[s][w] = !added[s][w];
+        end
+        wait_answered();
+        tick(2);
+        for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+          bit [63:0] expected;
+          expected = ecc_encode({12'd0, line_at[s][w][41:8], LINE_SHARED, added[s][w] ? 8'b0010_1100 : 8'b0000_1100});
+          if (line_word(s, w, r[s][7:0]) != expected)
+            fail($sformatf("sub-bank %0d line way %0d, stored bit %0d in error: written as %h, expected %h",
+                           s, w, b, line_word(s, w, r[s][7:0]), expected));
+        end
+        corrected += 2 * TOTAL_SUBBANKS;
+        model.corrected_min = corrected;
+        model.corrected_max = corrected;
+        cfg_read(0, CFG_ECC_CORRECTED, data);
+      end
+
+    // Nothing was taken as a double error, and every entry reads back exactly
+    $display("NOTE single errors: %0d upsets in %0d batches, ECC_CORRECTED %0d", upsets_taken, batches, data);
+    cfg_read(0, CFG_ECC_UNCORRECTABLE, data);
+    for (int s = 0; s < TOTAL_SUBBANKS; s++) begin
+      for (int k = 0; k < 4; k++)
+        issue(7, OP_IOREAD, region[s][k]);
+      issue(7, OP_IOREAD, r[s]);
+      issue(7, OP_IOREAD, q[s]);
+    end
+    wait_idle();
+    expect_errors(0, "single errors on every stored bit");
+  endtask
+
   task automatic test_ecc();
     bit [31:0] data;
     bit [41:0] a;
@@ -1636,6 +2015,10 @@ module jdir_tb;
 
     // Status flags in the test register
     tap_expect(8'h00, 8'b0011_1000, 8'b1111_1111, "after ECC errors");
+
+    apply_reset(16);
+    ecc_every_bit();
+    tap_expect(8'h00, 8'b0001_1000, 8'b1111_1111, "after single errors on every stored bit");
   endtask
 
   // ---------------------------------------------------------------- credits
@@ -1966,6 +2349,7 @@ module jdir_tb;
     // because the update stage powers up in any state. rst_n falls after
     // time 0 so that asynchronous resets see an edge.
     #0.5;
+    map_macros();
     rst_n = 1'b0;
     #0.5;
     pulse_tap_reset(10.0);
