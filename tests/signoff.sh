@@ -16,26 +16,30 @@ step() {
   shift
   echo "=== $name: $*"
   local start=$SECONDS
-  if "$@" >"$OUT/$name.log" 2>&1; then
-    echo "pass $((SECONDS - start))" >"$OUT/$name.status"
-    echo "--- $name: pass ($((SECONDS - start)) s)"
-  else
-    echo "FAIL $((SECONDS - start))" >"$OUT/$name.status"
-    echo "--- $name: FAIL ($((SECONDS - start)) s)"
-  fi
+  "$@" >"$OUT/$name.log" 2>&1
+  local status=$?
+  local word=FAIL
+  [ "$status" -eq 0 ] && word=pass
+  [ "$status" -eq 3 ] && word=open
+  echo "$word $((SECONDS - start))" >"$OUT/$name.status"
+  echo "--- $name: $word ($((SECONDS - start)) s)"
   tail -n 12 "$OUT/$name.log"
 }
 
-# A whole run must end in SIGNOFF PASS, since an OPEN verdict exits 0 too.
-# A run of some checks ends PARTIAL and must fail none of them.
+# A whole run must end in SIGNOFF PASS. OPEN, whose misses all stand in
+# signoff/pending, exits 0 too and is kept apart as open. A run of some
+# checks ends PARTIAL and must fail none of them.
 verdict() {
-  local wanted=$1 log status
+  local wanted=$1 log status last
   shift
   log=$(mktemp)
   signoff run "$@" | tee "$log"
   status=${PIPESTATUS[0]}
-  if [ "$status" -eq 0 ] && ! grep -q "^FAIL" "$log" && [ "$(grep "^SIGNOFF" "$log" | tail -n 1)" = "SIGNOFF $wanted" ]; then
+  last=$(grep "^SIGNOFF" "$log" | tail -n 1 | cut -d' ' -f1,2)
+  if [ "$status" -eq 0 ] && [ "$last" = "SIGNOFF $wanted" ] && ! grep -q "^FAIL" "$log"; then
     status=0
+  elif [ "$status" -eq 0 ] && [ "$last" = "SIGNOFF OPEN" ]; then
+    status=3
   else
     status=1
   fi
@@ -94,17 +98,18 @@ wait
 
 # ---------------------------------------------------------------- verdict
 failures=""
+open=""
 passed=0
 for status in "$OUT"/*.status; do
   name=$(basename "$status" .status)
-  if [ "$(cut -d' ' -f1 "$status")" = pass ]; then
-    passed=$((passed + 1))
-  else
-    failures="$failures $name"
-  fi
+  case "$(cut -d' ' -f1 "$status")" in
+    pass) passed=$((passed + 1)) ;;
+    open) open="$open $name" ;;
+    *)    failures="$failures $name" ;;
+  esac
 done
 for name in signoff_bank signoff_bank_shift signoff_top signoff_top_shift; do
   echo "$name: $(grep -h "^SIGNOFF" "$OUT/$name.log" | tail -n 1)"
 done
-echo "$passed steps passed; failed steps:${failures:- none}"
-test -z "$failures"
+echo "$passed steps passed; open steps:${open:- none}; failed steps:${failures:- none}"
+test -z "$failures$open"
