@@ -19,17 +19,17 @@ jdir_top,bench_lookups_per_kcycle,8000
 jdir_top,bench_rows_per_lookup,1.154
 jdir_top,bench_rows_written_per_kcycle,2049
 jdir_top,bench_subbanks,8
-jdir_top,cell_area_um2,11564.4
-jdir_top,core_area_um2,54269.8
-jdir_top,die_area_um2,176635
+jdir_top,cell_area_um2,12065.5
+jdir_top,core_area_um2,58531.8
+jdir_top,die_area_um2,181085
 jdir_top,excepted_endpoints,7396
 jdir_top,exceptions,7
-jdir_top,hold_slack_ns,0.004585
+jdir_top,hold_slack_ns,0.004809
 jdir_top,lookups_per_kcycle_per_subbank,1000
 jdir_top,max_delays_ns,0.909
 jdir_top,period_ns,0.909
-jdir_top,power_mw,428.693
+jdir_top,power_mw,431.808
 jdir_top,setup_slack_ns,0
-jdir_top,synth_cells,64627
+jdir_top,synth_cells,64614
 jdir_top,timed_endpoints,102919
-jdir_top,wire_length_um,1.65173e+06
+jdir_top,wire_length_um,1.68793e+06
