@@ -595,7 +595,7 @@ Each chain tail drives its ``scan_out`` pin through an AND gate with
 at SS (four steps, the partition's tree, skew and 86 ps from clock to QN).
 Of the 3.0 ns that the output budget leaves, about 0.1 ns then remain for
 the route to the south edge after the 150 ps setup uncertainty, which the
-routed top's output slack in shift mode shows (section 12).
+top's sign-off checks as output slack in shift mode.
 
 
 7 Resets
@@ -829,8 +829,7 @@ The pass-through bus enters on the west edge and leaves on the east edge in
 the spine, each bit at the same height on both edges, so that it runs
 straight through the flops at the center. The route from the core edge to
 the center flops is 267 um (247.5 um on the die of 1.41:1). Section 10.1 gives
-its budget, and the top is closed with the longer route (section 12 gives
-the run).
+its budget, and the top's sign-off times it on the layout (run G2).
 
 The flit channels, 1,576 pins, stand on the north edge on every second M7
 track that the supply straps leave free, packed over 252 um at the middle of
@@ -1084,61 +1083,70 @@ on the testbench, not on a model counterexample.
 ===================
 
 The following weaknesses are known from the derivations above and are not
-yet settled by a run.
+settled by a run.
 
 - The hold margin of group 4 at SS depends on the fixed, abutted placement of
-  the stagger chain. At 0.5 fF of wire a cell it falls from 267 ps to 160 ps
-  with OCV.
-- The FF stagger gap needs the skew within a group below 58 ps at FF, which
-  is tighter than the 60 ps skew target.
+  the stagger chain. The derivation of section 6.4 gives 286 ps, and 130 ps
+  with OCV on the chain and both trees.
 - The SS to FF delay ratio of buffers inside a chain is 2.03 to 2.16, more
   than the 1.8 to 2.0 assumed before this derivation.
 - The pass-through output path leaves about 0.34 ns, less the clock
-  insertion delay, for 267 um of route.
+  insertion delay, for 267 um of route (DR-22 of the design review). The
+  layout meets it with LVT repeaters.
 - The SRAM timing of cycle 6 rests on the typical-only fakeram Liberty.
 - The mixed run's u does not count the engine's read cycles (section 10.4).
-- Every cell count and area in sections 1 and 9 is an estimate until the
-  first synthesis and layout of each level.
 
-The following faults and misses are known from runs and stay open.
+The following faults and misses are known from runs and stay open. The
+figures of the final layouts are those of run G2 (``make signoff``), whose
+commit and results the README gives.
 
-- Mutants meet their bar at both levels (top 29 of 30, partition 27 of 30,
-  and 20 of 20 control mutants at each, runs C33 and C34). The survivors of
-  the draw over all modules are the inverted stagger chain buffer, which no
-  port of the RTL shows, a line hit and a line way choice that need a stale
-  line entry, and an ECC correction of a bit that error injection never
-  flips. They are argued, not proved, unreachable.
-- Global routing of the top ends with 105 tracks of overflow in 95 gcells
-  (layouts R6 and R7; 1,220 tracks on R4 and R5). Detailed routing is
-  clean.
-- The stagger step at FF is about 239 ps in the routed top against the
-  258.7 ps derived in section 6.4, so the gaps between groups keep about
-  20 ps above 200 ps at FF (220.6 ps at the least, run K8).
-- The top's grid meets its 1.8% share at the workload's 428.9 mW only with
-  its current fed along the whole of each pad (1.674% VDD, 1.375% VSS, run
-  C25). With three feed points a strap under each pad, 6 um apart, the same
-  grid and bumps read 1.863% (run C24). Sign-off takes a partition as a
-  block whose 87.9 mW enter at the middle of its M6 supply pins, so the drop
-  gathers on the partitions' center lines; the partitions' own grids spread
-  that current in the layout, which the top's analysis does not see.
-- Flat timing missed hold at FF in shift mode by 0.2 ps, from
-  ``scan_in[27]`` into the lockup latch ``g_lockup[11]``, while global
-  placement left the north partitions' lockup latches 80 to 110 um below
-  their pins (runs F6 and F7). With the latches beside the pins it passes
-  (runs F8 and F9), but its least hold slack, +3.1 ps at FF in shift mode
-  from ``rx2_flit[70]``, is a few ps only, and flat timing reads hold
-  through the partitions a few ps worse than the top alone.
-- The top's whole sign-off (run C43) times the partitions by their Liberty
-  views, not flat, which the project's flat timing check covers; traces
-  the partitions to their pins in LVS and takes the register files as
-  black boxes, as the kit has no LVS deck; counts the partitions' and
-  register files' power at the figures it is given, so power and drop are
+- The top's grid misses its 1.9% share: 2.136% (VDD) and 2.194% (VSS) at
+  the workload's 430.9 mW with ten columns of bumps, the best of three bump
+  plans (runs C50 to C52, section 9.5). Sign-off takes each partition's
+  87.9 mW at the partition's center, and the two center lines are 269.136 um
+  apart, no multiple of the 50 um pitch, so no column of bumps stands over
+  both. The partitions' own grids spread that current in the layout, which
+  the top's analysis does not see. The miss stands in ``signoff/pending``,
+  and the top's whole sign-off ends OPEN on it.
+- Global routing ends with overflow against the router's reserve at both
+  levels, the top's at the egress logic and the pass-through repeaters
+  right of the spine's center. The spine's track count leaves out the nets
+  that cross the cut beside the center besides the bus and the partition
+  ports (DR-23), and the area ceiling leaves no room for the 131.8 um of
+  spine that they would need. Trials of placement density, routing reserve,
+  pin spread and timing weights moved the overflow but did not remove it
+  (record "Runs R8 to R11, T13 to T27, C46 to C50 and G1", section 4).
+  Detailed routing ends with no violation.
+- Two builds of the same inputs gave different top layouts from the
+  global-route stage's setup repair on (layout R11 and run G1), while a
+  third gave R11 byte for byte. The cause is not found, so a figure of the
+  top holds for the layout of the run that names it.
+- The derated shift stagger keeps about 15 ps over its 200 ps limit at FF
+  (214.4 ps at the least on G1's layout), and group 4's head latch keeps
+  178.8 ps of shift hold at SS.
+- Mutants meet their bar at both levels (partition 28 of 30, top 30 of 30,
+  and 20 of 20 control mutants at each, runs M8 and M9). The two partition
+  survivors change the design only where a line entry would outlive its
+  present line, which the invariant of section 5.6 rules out. The
+  testbench asserts that invariant through the SRAM models, so they are
+  argued, not proved, unreachable. The group clock check runs without cell
+  delays, so it sees an inverted, stuck or wrongly taken group clock but
+  not a short stagger step, which the stagger script measures.
+- The top's ECO repairs setup to 12 ps, since sign-off's extraction reads
+  the long straight port wires later than the router's. On G1's layout,
+  over the 154 setup endpoints within 30 ps of the limit in func mode at SS
+  (lockup latches left out), sign-off's parasitics read slack up to 7.8 ps
+  lower than the router's (``pt_out[1081]``; 6.8 to 7.3 ps on the egress
+  credit ports) and 1.4 ps higher on average. The 12 ps covers that by
+  4.2 ps; it is a measured figure, not a bound. The ECO also repairs hold
+  at FF to 6 ps, since flat timing reads the ports' hold lower than the
+  top alone (-0.7 ps on G1's layout before that margin).
+- The top's whole sign-off times the partitions by their Liberty views,
+  not flat, which the project's flat timing check covers; traces the
+  partitions to their pins in LVS and takes the register files as black
+  boxes, as the kit has no LVS deck; counts the partitions' and register
+  files' power at the figures it is given, so power and drop are
   estimates; leaves glitch power out, since activity comes from a run
-  without cell delays; runs its DRC deck on 360 of the die's 1,800
+  without cell delays; runs its DRC deck on about a fifth of the die's
   windows; reads one set of RC rules at the slow and the fast corner; and
   times paths through the register files by their typical-only views.
-- The top's ECO repairs setup to 12 ps, since sign-off's extraction reads
-  the long port wires over the north partitions up to 10.1 ps slower than
-  the router's (run C39 missed by 2.4 ps on ``tx2_credit`` with 2 ps). The
-  10.1 ps is the largest difference measured on one layout, not a bound
-  (record "Runs R6, R7, C39 to C45, F8, F9 and K7 to K9", section 2).

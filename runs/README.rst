@@ -108,6 +108,35 @@ C43     e06491c     jdir_top   whole sign-off     0.0       0            +4.6 (F
 C44     e06491c     jdir_top   shift power, IR    --        --           --         --        --     --              R7 rebuilt: IR 0.562% VDD, 0.336% VSS at 88.09 mW, as C41
 C45     e06491c     jdir_bank  shift power, IR    --        --           --         --        --     --              IR 0.031% VDD, 0.035% VSS at 17.28 mW, as C8
 K10     bfbed7d     both       CI rehearsal       --        --           +513.5     --        --     --              40 pass, 0 fail, 38 min; R7 layout, as K9
+R8      1f75682*    both       final (routed)     0.0       0            +4.8 (FF)  436       0      85,922, 72.9%   die 538.27 x 336.42 um (1.60:1); partition +1.3 ps
+C46     1f75682*    jdir_top   timing             0.0       --           --         --        --     --              R8: slack 72 of 72; rx2_valid has no port buffer
+T13     1f75682*    jdir_top   global route       --        --           --         171       --     --              R8 with placement density 0.70
+T14     1f75682*    jdir_top   global route       --        --           --         232       --     --              R8 with placement density 0.60
+T15     1f75682*    jdir_top   global route       --        --           --         313       --     --              R8 with 15% reserve on M4 and M6
+T16     1f75682*    jdir_top   global route       --        --           --         554       --     --              R8 with flit pins over 400 um
+R9      63b5153*    both       final (routed)     -458.3    -22.66       +5.2 (FF)  928       0      94,567          no buffer removal: 38 buffers on test_mode
+T21     63b5153*    jdir_top   global route       --        --           --         242       --     --              spine 115.02 um, first route only
+R10     2ead893*    both       final (routed)     0.0       0            +3.8 (FF)  127       0      86,186, 72.8%   24-cell steps; derated FF gap 192.0 ps
+C47     2ead893*    jdir_bank  whole sign-off     --        --           --         --        --     --              R10: 17 ports without buffer; bench killed for memory
+C48     2ead893*    jdir_top   sign-off, partial  0.0       --           --         --        --     --              R10: slack, electrical, lvs pass; stopped
+T22     38afe67*    jdir_top   clock check        --        --           --         --        --     --              R7: derated FF gaps 174.5 to 182.8 ps
+T23     085f412*    jdir_top   global route       -7.3      --           +2.6 (FF)  158       --     --              R10 with placement density 0.70
+T25     085f412*    jdir_top   global route       -14.8     --           -6.4 (FF)  214       --     --              R10 with 15% reserve on M4 and M6
+T26     20d1f32*    jdir_top   global route       -31.0     --           -6.2 (FF)  731       --     --              no timing weights in global routing
+R11     20d1f32     both       final (routed)     0.0       0            +5.2 (FF)  1,593     0      87,692, 72.9%   derated stagger >= 214.9 ps FF; partition +18.3 ps
+T27     20d1f32     jdir_top   global route       0.0       --           +8.3 (FF)  1,593     --     87,690          R11 again from placement: same database
+G1      5807f2a     both       make signoff       --        --           --         1,729     0      87,879          partition failed record only; stopped
+F10     5807f2a     jdir_top   flat timing        0.0       0            -0.7 (FF)  --        --     --              G1 layout: shift hold at rx4_flit[3]
+C49     5807f2a     jdir_bank  whole sign-off     +45.8     0            +6.6 (FF)  --        0      --              G1 layout: SIGNOFF PASS, 28 passed, recorded
+C50     5807f2a     jdir_top   whole sign-off     0.0       0            +4.8 (FF)  --        0      --              G1 layout: 28 pass, recorded; ir 2.349%, 2.490%
+R12     f3e306b     jdir_top   final (routed)     0.0       0            +8.6 (FF)  1,593     0      87,913          ECO hold to 6 ps
+F11     f3e306b     jdir_top   flat timing        0.0       0            +6.7 (FF)  --        --     --              R12: passes in every mode
+C51     131d126     jdir_top   power, IR          --        --           --         --        --     --              ten bump columns: 2.136%, 2.194% at 430.93 mW
+C52     d85fc04     jdir_top   power, IR          --        --           --         --        --     --              ten columns, six rows: 2.298%, 2.293%
+B6      27fca40*    jdir_bank  RTL testbench      --        --           --         --        --     --              11 of 11 runs, coverage 99.05%, 98.81%
+B7      27fca40*    jdir_top   RTL testbench      --        --           --         --        --     --              11 of 11 runs, coverage 99.35%, 99.21%
+M8      27fca40*    jdir_bank  mutants            --        --           --         --        --     --              28 of 30, control 20 of 20
+M9      27fca40*    jdir_top   mutants            --        --           --         --        --     --              30 of 30, control 20 of 20
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -138,3 +167,13 @@ the final DEF and netlist of R7 byte for byte; a machine shutdown then
 emptied every build folder, and C42 to C45 and K9 ran on the working build
 made again from nothing at e06491c, which gave R7 once more. The hold of
 T12, C39 and C43 is sign-off's, at FF over every mode.
+
+Runs R8 to C52, B6, B7, M8 and M9 are recorded in ``signoff-r11.rst``. A
+star on their commit marks a working tree that held the changes of the
+commits after it: R8, C46 and T13 to T16 ran the outline of 1.60:1 before
+its commit, R9, T21 and R10 to C48 intermediate forms of the port-buffer
+fix, T22 the clock check's derated stagger on layout R7, T23 to T26 trials,
+and B6 to M9 the testbench in a second checkout before its commit. From R8
+on, overflow is counted in tracks at the end of the global-route stage,
+after its repair. R11, T27 and R12 ran in a second checkout, G1 and G2 in
+clean clones.
