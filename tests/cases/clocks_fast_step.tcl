@@ -2,7 +2,7 @@
 # clocks_fast_step.tcl : bad case, last stagger step on fast cells
 # ============================================================================
 
-# Swaps the cells of the last step of the stagger chain (the 21 buffers
+# Swaps the cells of the last step of the stagger chain (the 24 buffers
 # before group 4's tap) for their LVT twins, which have the same pins and
 # footprint. The flow marks the chain dont_touch, so the mark is lifted for
 # the swap and set again. Reads CASE_INPUT and writes CASE_OUTPUT.
@@ -50,13 +50,13 @@ while {$net ne "NULL"} {
   }
   set net [output_net $next]
 }
-if {[llength $chain] != 84} {
-  error "the stagger chain has [llength $chain] cells, not 84"
+if {[llength $chain] != 98} {
+  error "the stagger chain has [llength $chain] cells, not 98"
 }
 
 # ---------------------------------------------------------------- last step
 set swapped 0
-foreach inst [lrange $chain end-20 end] {
+foreach inst [lrange $chain end-23 end] {
   set name [[$inst getMaster] getName]
   if {![string match *_R $name]} {
     error "[$inst getName] is $name, not an RVT cell"
@@ -66,6 +66,6 @@ foreach inst [lrange $chain end-20 end] {
   $inst setDoNotTouch 1
   incr swapped
 }
-puts "case: $swapped of [llength $chain] stagger cells made LVT, from [[lindex $chain end-20] getName]"
+puts "case: $swapped of [llength $chain] stagger cells made LVT, from [[lindex $chain end-23] getName]"
 
 write_db $::env(CASE_OUTPUT)

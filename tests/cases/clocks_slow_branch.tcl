@@ -2,9 +2,9 @@
 # clocks_slow_branch.tcl : bad case, one clock branch on slow cells
 # ============================================================================
 
-# Swaps every LVT buffer of one branch below the root of the clk tree for
-# its RVT twin, which has the same pins and footprint, so the routes still
-# reach them. Reads CASE_INPUT and writes CASE_OUTPUT.
+# Swaps every LVT buffer of the largest branch below the root of the clk
+# tree for its RVT twin, which has the same pins and footprint, so the
+# routes still reach them. Reads CASE_INPUT and writes CASE_OUTPUT.
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEFS) $::env(MACRO_LEFS)] {
   read_lef $lef
@@ -42,8 +42,23 @@ if {[llength $branches] < 2} {
   error "the root drives [llength $branches] buffers, too few to slow one branch"
 }
 
+proc subtree {inst} {
+  set found [list $inst]
+  foreach load [buffer_loads [output_net $inst]] {
+    lappend found {*}[subtree $load]
+  }
+  return $found
+}
+
+set branch [lindex $branches 0]
+foreach candidate $branches {
+  if {[llength [subtree $candidate]] > [llength [subtree $branch]]} {
+    set branch $candidate
+  }
+}
+
 set swapped 0
-set queue [list [lindex $branches 0]]
+set queue [list $branch]
 while {[llength $queue] > 0} {
   set inst [lindex $queue 0]
   set queue [lrange $queue 1 end]
@@ -58,6 +73,6 @@ while {[llength $queue] > 0} {
   }
   lappend queue {*}[buffer_loads [output_net $inst]]
 }
-puts "case: [llength $branches] branches below the root, $swapped buffers of [[lindex $branches 0] getName] made RVT"
+puts "case: [llength $branches] branches below the root, $swapped buffers of [$branch getName] made RVT"
 
 write_db $::env(CASE_OUTPUT)
