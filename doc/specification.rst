@@ -1115,7 +1115,7 @@ commit and results the README gives.
   ports (DR-23), and the area ceiling leaves no room for the 131.8 um of
   spine that they would need. Trials of placement density, routing reserve,
   pin spread and timing weights moved the overflow but did not remove it
-  (record "Runs R8 to R11, T13 to T27, C46 to C50 and G1", section 4).
+  (record "Runs R8 to R12, T13 to T27, C46 to C52, G1, G2 and K11", section 4).
   Detailed routing ends with no violation.
 - Two builds of the same inputs gave different top layouts from the
   global-route stage's setup repair on (layout R11 and run G1), while a
@@ -1133,12 +1133,13 @@ commit and results the README gives.
   delays, so it sees an inverted, stuck or wrongly taken group clock but
   not a short stagger step, which the stagger script measures.
 - The top's ECO repairs setup to 12 ps, since sign-off's extraction reads
-  the long straight port wires later than the router's. On G1's layout,
-  over the 154 setup endpoints within 30 ps of the limit in func mode at SS
-  (lockup latches left out), sign-off's parasitics read slack up to 7.8 ps
-  lower than the router's (``pt_out[1081]``; 6.8 to 7.3 ps on the egress
-  credit ports) and 1.4 ps higher on average. The 12 ps covers that by
-  4.2 ps; it is a measured figure, not a bound. The ECO also repairs hold
+  the long straight port wires later than the router's. Over the setup
+  endpoints within 30 ps of the limit in func mode at SS (lockup latches
+  left out), sign-off's parasitics read slack up to 7.8 ps lower than the
+  router's on G1's layout (``pt_out[1081]``; 6.8 to 7.3 ps on the egress
+  credit ports) and up to 11.0 ps lower on G2's (``pt_out[657]``), and
+  1.4 to 1.6 ps higher on average. The 12 ps covers that by 1.0 ps on G2;
+  it is a measured figure, not a bound. The ECO also repairs hold
   at FF to 6 ps, since flat timing reads the ports' hold lower than the
   top alone (-0.7 ps on G1's layout before that margin).
 - The top's whole sign-off times the partitions by their Liberty views,

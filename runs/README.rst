@@ -137,6 +137,8 @@ B6      27fca40*    jdir_bank  RTL testbench      --        --           --     
 B7      27fca40*    jdir_top   RTL testbench      --        --           --         --        --     --              11 of 11 runs, coverage 99.35%, 99.21%
 M8      27fca40*    jdir_bank  mutants            --        --           --         --        --     --              28 of 30, control 20 of 20
 M9      27fca40*    jdir_top   mutants            --        --           --         --        --     --              30 of 30, control 20 of 20
+G2      18a636c     both       make signoff       0.0       0            +8.1 (FF)  1,729     0      88,104, 73.0%   partition PASS, top OPEN on ir; 2 self-tests failed
+K11     0f34942     both       CI rehearsal       --        --           +178.4     --        --     --              40 pass, 0 fail, 42 min, beside G2
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -168,7 +170,8 @@ emptied every build folder, and C42 to C45 and K9 ran on the working build
 made again from nothing at e06491c, which gave R7 once more. The hold of
 T12, C39 and C43 is sign-off's, at FF over every mode.
 
-Runs R8 to C52, B6, B7, M8 and M9 are recorded in ``signoff-r11.rst``. A
+Runs R8 to C52, B6, B7, M8, M9, G2 and K11 are recorded in
+``signoff-r11.rst``. A
 star on their commit marks a working tree that held the changes of the
 commits after it: R8, C46 and T13 to T16 ran the outline of 1.60:1 before
 its commit, R9, T21 and R10 to C48 intermediate forms of the port-buffer

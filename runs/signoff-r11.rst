@@ -2,9 +2,9 @@
 .. signoff-r11.rst : die of 1.60:1, port buffers, derated stagger, sign-off
 .. ===========================================================================
 
-=======================================================================
-Runs R8 to R11, T13 to T27, C46 to C50 and G1: the die of 1.60:1
-=======================================================================
+=========================================================================
+Runs R8 to R12, T13 to T27, C46 to C52, G1, G2 and K11: the die of 1.60:1
+=========================================================================
 
 1 Outline
 =========
@@ -185,8 +185,13 @@ Endpoint                                          Sign-off     Router
 Sign-off's parasitics read slack up to 7.8 ps lower and 1.4 ps higher on
 average. The least of those endpoints is +10.9 ps with sign-off's
 parasitics. The north partitions are 8.6 um lower than on the die of
-1.41:1, so the port wires over them are shorter. The 12 ps covers the
-difference by 4.2 ps, and stays a measured figure, not a bound.
+1.41:1, so the port wires over them are shorter. On G2's layout the same
+comparison over 175 endpoints gives up to 11.0 ps lower
+(``pt_out[657]``: +25.9 ps against +36.9 ps; ``pt_out[391]`` +13.0 ps
+against +23.8 ps) and 1.6 ps higher on average, with +11.0 ps at the least.
+The long pass-through output wires now lead, not the credit ports. The
+12 ps covers the difference by 1.0 ps on G2, and stays a measured figure,
+not a bound.
 
 8 Top grid IR drop
 ==================
@@ -209,3 +214,41 @@ C52    10 x 6, rows 36.0 um at most from a center      2.298%         2.293%
 Ten columns and seven rows are the plan, and the miss stands in
 ``signoff/pending`` with the figures of C51. On the die of 1.41:1, with ten
 columns over the center lines, the same grid dropped 1.674% (run C43).
+
+9 Run G2
+========
+
+Run G2 is ``make signoff`` on a clean clone of commit 18a636c, on 15 cores,
+from 14:30 to about 16:45. Its partition is byte for byte that of G1 and
+C49, and its top was built with the ECO's hold margin and the ten bump
+columns. The results are given in the following table.
+
+=======================================  ==========================================================
+Step                                     Result
+=======================================  ==========================================================
+Partition, whole sign-off                ``SIGNOFF PASS``, 29 passed, 1,657 s
+Partition, shift-run power and IR        0.038% (VDD), 0.030% (VSS) at 17.57 mW
+Top, whole sign-off                      ``SIGNOFF OPEN``, 30 passed, open: ``ir``, 4,543 s
+Top, shift-run power and IR              0.422% (VDD), 0.431% (VSS) at 88.51 mW
+Own checks on the final layouts          all pass
+Own checks' self-tests                   all pass but the clock check's at both levels
+=======================================  ==========================================================
+
+The lines of the top's verdict and of its open item were:
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 1496 s
+           fail drop/VDD: 2.1367 % (at most 1.9), 15 mV at u_bank1 (403.704, 279.537)
+           fail drop/VSS: 2.1936 % (at most 1.9), 15.4 mV at u_bank2 (134.568, 57.267)
+   SIGNOFF OPEN jdir_top (not signed off): 30 passed; open: ir; not applicable: frozen, antenna, faults
+
+The clock check's self-tests failed because their bad cases were written for
+the chain of 84 cells: the fast last step expected 84 cells, and the slow
+branch of the partition, made on the largest branch, reached 60.0 ps, the
+limit itself. Commit 0f34942 brought both to the 98-cell chain (the fast
+step now misses the derated gap, 175.2 ps at FF, and the slow branch is
+judged at a limit halfway between the two skews); they pass on G2's build
+and in run K11, the CI rehearsal of that commit, which passed 40 steps and
+failed none in 42 minutes. A run of ``make signoff`` with every own script
+passing at one commit is still to be made.
