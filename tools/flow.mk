@@ -39,5 +39,5 @@ run_picture = QT_QPA_PLATFORM=offscreen $(TASKSET) $(PICTURE_TOOL) -threads $(TH
 # KLayout reads the final DEF with the LEFs and puts in each cell's layout,
 # and each macro that is a level of the design takes that level's GDS.
 GDS_TOOL ?= klayout
-run_gds = MACRO_GDS="$(foreach m,$(LEVEL_MACROS),$(ROOT)/build/$(m)/$(m).gds)" \
+run_gds = MACRO_GDS="$(foreach m,$(LEVEL_MACROS),$(call views_of,$(m))/$(m).gds)" \
           $(TASKSET) $(GDS_TOOL) -zz -r $(FLOW_DIR)/common/merge_gds.py
