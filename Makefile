@@ -24,7 +24,7 @@ NETLIST   := $(B)/1_synth.v
 include tools/flow.mk
 
 .PHONY: all place synth floorplan pins macros pdn scan gpl stitch dpl \
-        abstract picture doc-picture doc-picture-routed model clean FORCE ci signoff \
+        abstract views picture doc-picture doc-picture-routed model clean FORCE ci signoff \
         check-floorplan check-floorplan-selftest check-crossgroup check-crossgroup-selftest
 .DELETE_ON_ERROR:
 
@@ -70,11 +70,11 @@ check_sdc = @test -f $(SDC_PATH) || { echo "SDC not found: $(SDC_FILE)"; exit 1;
 # line stay out of that build, and its settings take no exported values.
 MAKEOVERRIDES :=
 LEVEL_MACROS := $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(m)))
-VIEW_FILES   := $(foreach m,$(LEVEL_MACROS),$(ROOT)/build/$(m)/$(m).lef $(ROOT)/build/$(m)/$(m).lib \
-                  $(ROOT)/build/$(m)/$(m)_FF.lib)
+VIEW_FILES   := $(foreach m,$(LEVEL_MACROS),$(call views_of,$(m))/$(m).lef $(call views_of,$(m))/$(m).lib \
+                  $(call views_of,$(m))/$(m)_FF.lib)
 
 define view_rule
-$(ROOT)/build/$(1)/$(1).lef $(ROOT)/build/$(1)/$(1).lib $(ROOT)/build/$(1)/$(1)_TT.lib $(ROOT)/build/$(1)/$(1)_FF.lib &: FORCE
+$(call views_of,$(1))/$(1).lef $(call views_of,$(1))/$(1).lib $(call views_of,$(1))/$(1)_TT.lib $(call views_of,$(1))/$(1)_FF.lib &: FORCE
 	$$(MAKE) --no-print-directory -C $(ROOT) abstract LEVEL=$(1) BUILD_DIR=build/$(1) THREADS=$(THREADS) CPU_LIST=$(CPU_LIST)
 endef
 $(foreach m,$(LEVEL_MACROS),$(eval $(call view_rule,$(m))))
@@ -142,30 +142,64 @@ doc-picture-routed: $(B)/final.def $(FLOW_DIR)/common/picture.tcl
 	INPUT_DEF=$< OUTPUT_IMAGE=$(ROOT)/doc/images/$(LEVEL)_routed.png RESOLUTION=0.54 $(run_picture) \
 	  > $(B)/logs/doc_picture_routed.log 2>&1 || { tail -20 $(B)/logs/doc_picture_routed.log; exit 1; }
 
-# The abstract is taken from the routed database, so the views carry the
-# level's own clock tree. Its script belongs to the level that places this
-# one as a macro.
-ABSTRACT_SCRIPT := $(firstword $(foreach d,$(wildcard $(FLOW_DIR)/*/settings.mk), \
-                     $(if $(filter $(LEVEL),$(shell sed -n 's/^MACROS *:*= *//p' $(d))),$(dir $(d))abstract.tcl)))
-ABSTRACT_DB     := $(B)/13_final.odb
+# The views are taken from the routed database, so they carry the level's
+# own clock tree. They are written into build/views/LEVEL, where the level
+# above reads them; 'make views' adds what chip integration needs.
+V          := $(call views_of,$(LEVEL))
+VIEWS_DB   := $(B)/13_final.odb
+VIEWS_TCL  := $(FLOW_DIR)/common/views.tcl
+VIEWS_KEYS := $(VIEWS_DB) $(VIEWS_TCL) $(VIEW_FILES) $(SDC_DEPS) $(COMMON_INPUTS)
 
-$(B)/keys/abstract.key: $(ABSTRACT_DB) FORCE
-	@test -f "$(ABSTRACT_SCRIPT)" || { echo "no abstract script places $(LEVEL)"; exit 1; }
+$(B)/keys/abstract.key: $(VIEWS_DB) FORCE
 	$(check_sdc)
-	$(call write_key,$@,$(ABSTRACT_DB) $(ABSTRACT_SCRIPT) $(SDC_DEPS) $(COMMON_INPUTS))
+	$(call write_key,$@,$(VIEWS_KEYS))
 
 # Each corner's view is written in a session of its own: with several
-# corners loaded, the fast view would take the slow clock-to-output.
-abstract_corner = CORNER=$(1) INPUT_DB=$(ABSTRACT_DB) OUTPUT_LIB=$(2) $(3) \
-	  $(run_script) $(ABSTRACT_SCRIPT) > $(B)/logs/abstract_$(1).log 2>&1 \
-	  || { tail -20 $(B)/logs/abstract_$(1).log; exit 1; }
+# corners loaded, the fast view would take the slow clock-to-output. The
+# session writes the corner's SPEF beside it.
+views_corner = @mkdir -p $(V) && echo "views of $(LEVEL) at $(1)" && \
+	  CORNER=$(1) CORNER_LIBS="$(call corner_libs,$(1))" INPUT_DB=$(VIEWS_DB) \
+	  OUTPUT_LIB=$(V)/$(TOP)$(if $(filter SS,$(1)),,_$(1)).lib OUTPUT_SPEF=$(V)/$(TOP)_$(1).spef $(2) \
+	  $(run_script) $(VIEWS_TCL) > $(B)/logs/views_$(1).log 2>&1 \
+	  || { tail -20 $(B)/logs/views_$(1).log; exit 1; }
 
-$(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_TT.lib $(B)/$(TOP)_FF.lib &: $(B)/keys/abstract.key
-	$(call abstract_corner,SS,$(B)/$(TOP).lib,OUTPUT_LEF=$(B)/$(TOP).lef)
-	$(call abstract_corner,TT,$(B)/$(TOP)_TT.lib)
-	$(call abstract_corner,FF,$(B)/$(TOP)_FF.lib)
+$(V)/$(TOP).lef $(V)/$(TOP).lib $(V)/$(TOP)_SS.spef &: $(B)/keys/abstract.key
+	$(call views_corner,SS,OUTPUT_LEF=$(V)/$(TOP).lef)
 
-abstract: $(B)/$(TOP).lef $(B)/$(TOP).lib $(B)/$(TOP)_TT.lib $(B)/$(TOP)_FF.lib $(B)/$(TOP).gds
+$(V)/$(TOP)_TT.lib $(V)/$(TOP)_TT.spef &: $(B)/keys/abstract.key
+	$(call views_corner,TT)
+
+$(V)/$(TOP)_FF.lib $(V)/$(TOP)_FF.spef &: $(B)/keys/abstract.key
+	$(call views_corner,FF)
+
+# The level above takes the GDS under the level's own name, beside its views.
+$(V)/$(TOP).gds: $(B)/final.gds
+	@mkdir -p $(V)
+	cp $< $@.tmp && mv $@.tmp $@
+
+abstract: $(V)/$(TOP).lef $(V)/$(TOP).lib $(V)/$(TOP)_TT.lib $(V)/$(TOP)_FF.lib $(V)/$(TOP).gds
+
+# Each mode's constraints, resolved and written out whole
+VIEW_MODES := func shift capture
+
+$(V)/$(TOP)_%.sdc: $(B)/keys/abstract.key $(FLOW_DIR)/common/write_mode_sdc.tcl
+	@mkdir -p $(V)
+	@echo "constraints of $(LEVEL) in $*"
+	MODE_SDC=$(ROOT)/constraints/$(LEVEL)/$*.sdc CORNER_LIBS="$(call corner_libs,SS)" INPUT_DB=$(VIEWS_DB) \
+	  OUTPUT_SDC=$@ $(run_script) $(FLOW_DIR)/common/write_mode_sdc.tcl > $(B)/logs/views_$*.log 2>&1 \
+	  || { tail -20 $(B)/logs/views_$*.log; exit 1; }
+
+$(V)/$(TOP).v: $(B)/final.v
+	@mkdir -p $(V)
+	cp $< $@.tmp && mv $@.tmp $@
+
+VIEWS_ALL := $(V)/$(TOP).gds $(V)/$(TOP).lef $(V)/$(TOP).lib $(V)/$(TOP)_TT.lib $(V)/$(TOP)_FF.lib \
+             $(V)/$(TOP).v $(foreach c,SS TT FF,$(V)/$(TOP)_$(c).spef) \
+             $(foreach m,$(VIEW_MODES),$(V)/$(TOP)_$(m).sdc)
+
+# The manifest names each file with its stage, corner or mode and commit.
+views: $(VIEWS_ALL) FORCE
+	python3 tests/views_manifest.py $(LEVEL) --folder $(V) --root $(ROOT) --sdc $(SDC_PATH)
 
 place: $(B)/9_dpl.odb $(B)/placed.def $(B)/placed.png
 
@@ -173,7 +207,7 @@ place: $(B)/9_dpl.odb $(B)/placed.def $(B)/placed.png
 # The stages after dpl time hold at the fast corner too. A level's own views
 # give its fast Liberty, and the SRAMs have a typical view only.
 FF_LIB_FILES := $(subst _SS_,_FF_,$(CELL_LIBS)) \
-                $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(ROOT)/build/$(m)/$(m)_FF.lib,$(LIB_DIR)/$(m).lib))
+                $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(call views_of,$(m))/$(m)_FF.lib,$(LIB_DIR)/$(m).lib))
 export FF_LIB_FILES
 
 ROUTE_INPUTS := $(FLOW_DIR)/common/corners.tcl $(FLOW_DIR)/common/route_report.tcl $(FF_LIB_FILES)
@@ -205,10 +239,6 @@ $(B)/final.gds: $(B)/final.def $(FLOW_DIR)/common/merge_gds.py
 	  $(run_gds) > $(B)/logs/13_gds.log 2>&1 || { tail -20 $(B)/logs/13_gds.log; exit 1; }
 
 final: $(B)/final.odb $(B)/final.def $(B)/final.v $(B)/final.gds
-
-# The level above takes the GDS under the level's own name, beside its views.
-$(B)/$(TOP).gds: $(B)/final.gds
-	cp $< $@.tmp && mv $@.tmp $@
 
 # ---------------------------------------------------------------- own checks
 check-floorplan: $(B)/placed.def

@@ -10,9 +10,9 @@ design  = "design.json"
 # the default time-out (run C6), so every tool gets three times as long.
 patience = 3
 
-# The partition's views, one Liberty file a corner
+# The partition's views, one Liberty file a corner, as make views writes them
 [vars]
-bank_views = "build/jdir_bank"
+bank_views = "build/views/jdir_bank"
 
 # The router's database is read through its DEF
 [files]

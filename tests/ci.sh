@@ -69,6 +69,8 @@ step early_top signoff run signoff/jdir_top.toml --early build/jdir_top/placed.d
 step floorplan_top make LEVEL=jdir_top check-floorplan
 step route_top make LEVEL=jdir_top THREADS="$THREADS" final
 step route_check_top python3 tests/check_route.py jdir_top
+step views_bank make LEVEL=jdir_bank THREADS="$THREADS" views
+step views_top make -j3 LEVEL=jdir_top THREADS="$THREADS" views
 step grid_bank signoff run signoff/jdir_bank.toml --only grid --out "$OUT/grid_bank"
 step grid_top signoff run signoff/jdir_top.toml --only grid --out "$OUT/grid_top"
 step crossgroup_bank make LEVEL=jdir_bank check-crossgroup
@@ -87,6 +89,7 @@ step equiv_top make LEVEL=jdir_top check-equiv
 step_listed flat_timing make check-flat-timing
 step reset_sim_placed make check-reset-sim-placed
 step selftest_floorplan make check-floorplan-selftest
+step selftest_views bash tests/views_manifest.selftest.sh
 step selftest_crossgroup make check-crossgroup-selftest
 step selftest_shares make check-shares-selftest
 step selftest_scan_flush make check-scan-flush-selftest

@@ -48,7 +48,7 @@ verdict() {
 }
 
 # ---------------------------------------------------------------- partition
-step layout_bank make LEVEL=jdir_bank THREADS="$THREADS" final abstract
+step layout_bank make LEVEL=jdir_bank THREADS="$THREADS" final views
 
 # The partition's whole run goes to its own folder under build/signoff,
 # where the top's levels check reads it, beside the top's layout.
@@ -67,7 +67,9 @@ wait
     --out "$OUT/jdir_top_shift"
 ) &
 
-# Own checks on the final layouts, with their self-tests
+# The top's views for chip integration, then the own checks on the final
+# layouts, with their self-tests
+step views_top          make -j3 LEVEL=jdir_top THREADS="$THREADS" views
 step floorplan_bank     make LEVEL=jdir_bank check-final
 step floorplan_top      make LEVEL=jdir_top check-final
 step route_bank         python3 tests/check_route.py jdir_bank
@@ -86,6 +88,7 @@ step flat_timing        make check-flat-timing
 step equiv_bank         make LEVEL=jdir_bank check-equiv
 step equiv_top          make LEVEL=jdir_top check-equiv
 step selftest_floorplan  make check-floorplan-selftest
+step selftest_views     bash tests/views_manifest.selftest.sh
 step selftest_crossgroup make check-crossgroup-selftest
 step selftest_shares     make check-shares-selftest
 step selftest_scan_flush make check-scan-flush-selftest

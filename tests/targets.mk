@@ -204,7 +204,7 @@ endef
 
 check-flat-timing: $(if $(filter placed,$(FLAT_TOP)),$(CHECKS_DIR)/jdir_top/stitched.v)
 	$(call copy_together,$(FLAT_DIR)/jdir_bank,build/jdir_bank/13_final.odb build/jdir_bank/final.v \
-	  build/jdir_bank/jdir_bank.lib build/jdir_bank/jdir_bank_FF.lib,FLAT TIMING)
+	  build/views/jdir_bank/jdir_bank.lib build/views/jdir_bank/jdir_bank_FF.lib,FLAT TIMING)
 	$(if $(filter routed,$(FLAT_TOP)),$(call copy_together,$(FLAT_DIR)/jdir_top,$(TOP_BUILD)/13_final.odb $(TOP_BUILD)/final.v,FLAT TIMING))
 	@mkdir -p $(FLAT_DIR)/jdir_top
 	$(call flat_parasitics,$(FLAT_DIR)/jdir_bank/13_final.odb,$(FLAT_DIR)/jdir_bank/jdir_bank.spef,extracted)

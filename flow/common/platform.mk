@@ -21,10 +21,16 @@ CELL_LIBS := $(foreach vt,$(VT_LIST),$(call vt_libs,$(vt)))
 
 # ---------------------------------------------------------------- macros
 # A macro that is a level of this design takes the views that its own build
-# writes (build/NAME/NAME.lef and NAME.lib). The others are the platform's.
+# writes (build/views/NAME/NAME.lef, NAME.lib at SS, NAME_TT.lib and
+# NAME_FF.lib). The others are the platform's, with a typical view only.
 is_level   = $(wildcard $(FLOW_DIR)/$(1)/settings.mk)
-MACRO_LEFS = $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(ROOT)/build/$(m)/$(m).lef,$(PLATFORM_DIR)/lef/$(m).lef))
-MACRO_LIBS = $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(ROOT)/build/$(m)/$(m).lib,$(LIB_DIR)/$(m).lib))
+views_of   = $(ROOT)/build/views/$(1)
+MACRO_LEFS = $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(call views_of,$(m))/$(m).lef,$(PLATFORM_DIR)/lef/$(m).lef))
+MACRO_LIBS = $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(call views_of,$(m))/$(m).lib,$(LIB_DIR)/$(m).lib))
+
+# The Liberty files of one corner (SS, TT or FF)
+corner_libs = $(subst _SS_,_$(1)_,$(CELL_LIBS)) \
+              $(foreach m,$(MACROS),$(if $(call is_level,$(m)),$(call views_of,$(m))/$(m)$(if $(filter SS,$(1)),,_$(1)).lib,$(LIB_DIR)/$(m).lib))
 
 # Macro Liberty goes last, because the first file sets the time unit.
 LIB_FILES  = $(CELL_LIBS) $(MACRO_LIBS)
