@@ -32,7 +32,17 @@ all: place
 
 # ---------------------------------------------------------------- environment
 # Every variable of the level's settings goes to the stages and into the keys.
-LEVEL_VARS := $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\) *[:?+]*=.*/\1/p' $(LEVEL_DIR)/settings.mk | sort -u)
+settings_vars = $(shell sed -n 's/^\([A-Z_][A-Z0-9_]*\) *[:?+]*=.*/\1/p' $(1) | sort -u)
+LEVEL_VARS := $(call settings_vars,$(LEVEL_DIR)/settings.mk)
+
+# A variable that only another level's settings set stays out of this
+# level's stages, even where the caller's environment holds it. 'make
+# signoff' and 'make ci' start from the partition's settings, and the
+# partition's ROUTE_SETUP_MARGIN reached the top's global-route stage that
+# way without entering its key, so that a top built by them differed from
+# one built alone from the same files.
+OTHER_VARS := $(filter-out $(LEVEL_VARS),$(call settings_vars,$(wildcard $(FLOW_DIR)/*/settings.mk)))
+unexport $(OTHER_VARS)
 
 export LEVEL TOP THREADS FLOW_DIR LEVEL_DIR PLATFORM_DIR TECH_LEF TAP_CELL PLACE_SITE PORT_BUFFER DONT_USE_CELLS
 export BUILD_DIR := $(B)

@@ -51,6 +51,11 @@ CROSSTALK_REPAIR := 0
 # around the center, one or two tracks each, most of them on M4 and M6.
 ROUTE_RESERVE := M2-M7 0.25 M4 0.20 M6 0.20
 
+# Setup repair at global route aims 20 ps over the limit, as in the
+# partition. The top of runs G1 to G3 was built with this value, which then
+# reached the stage from the partition's settings through the environment.
+ROUTE_SETUP_MARGIN := 20
+
 # Hold repair at global route aims 10 ps over the uncertainty. With 5 ps the
 # scan inputs into the lockup latches missed hold by up to 10.2 ps at FF on
 # the extracted wires.
