@@ -14,8 +14,9 @@ ports, flit formats and registers are those of the Jacobsite-DIR interface,
 and the derivations behind the figures below are in the Jacobsite-DIR
 specification.
 
-Figures measured on a layout are those of run G2, ``make signoff`` on a
-clean clone of commit 18a636c, unless another run is named. The status
+Figures measured on a layout are those of run G4, ``make signoff`` on a
+clean clone of commit c035e42, whose layouts and figures are byte for byte
+and figure for figure those of run G2, unless another run is named. The status
 table of the Jacobsite-DIR README (section 1) gives the others.
 
 
@@ -170,7 +171,7 @@ Block      Bumps to the rails                 2.4%         2.385% VDD, 2.437% VS
 The top's sign-off counts each partition at 87.9 mW in the workload (run C3)
 and 17.3 mW in the shift run (run C4), and each register file at 3.0 mW and
 0.2 mW. The block draws 431.8 mW in the workload and 88.5 mW in the
-shift run (run G2). The shares are derived in the Jacobsite-DIR
+shift run (run G4). The shares are derived in the Jacobsite-DIR
 specification, section 10.2.
 
 
@@ -419,4 +420,45 @@ the chip are these:
   that was measured, not bounded.
 
 The partition's whole sign-off ends ``SIGNOFF PASS`` and the top's
-``SIGNOFF OPEN`` on the top grid's IR drop (README, section 1).
+``SIGNOFF OPEN`` on the top grid's IR drop, and its release run fails on
+it (README, section 2).
+
+
+10 Views
+========
+
+``make views LEVEL=jdir_top`` (and ``LEVEL=jdir_bank``) writes the views of
+a level from its final database into ``build/views/<level>/``; ``make
+signoff`` writes them too. The top's are for the chip, the partition's for
+the top, whose layout flow and sign-off read them from there. The files are
+given in the following table; ``MANIFEST.txt`` in the same folder lists
+each with its stage, corner or mode, size, SHA-256 sum and the commit of
+the checkout. Nothing of this folder is committed.
+
+=============================  ===============  ==========================================================
+File                           Corner or mode   Content
+=============================  ===============  ==========================================================
+``<level>.gds``                --               Final layout; the top's holds the routed partitions, and
+                                                the SRAM and register-file cells are empty
+``<level>.lef``                --               Abstract: outline, pins, and every layer that the level
+                                                uses blocked over its whole area (M1 to M9 at the top,
+                                                whose M8 and M9 carry its supply; M1 to M6 in the
+                                                partition)
+``<level>.v``                  --               Final netlist, without fillers and decaps
+``<level>.lib``                SS               Timing model of the routed level with its clock tree
+``<level>_TT.lib``             TT               The same at TT
+``<level>_FF.lib``             FF               The same at FF
+``<level>_SS.spef``            SS               Parasitics of the routed wires; the kit has one set of
+``_TT.spef``, ``_FF.spef``     TT, FF           extraction rules, so the three hold the same values
+``<level>_func.sdc``           func             Constraints of the mode, resolved and written out whole
+``_shift.sdc``, ``_capture``   shift, capture   with the clocks propagated
+=============================  ===============  ==========================================================
+
+Each Liberty view is written in a session of its own with that corner's
+cell and macro views alone, since with several corners loaded the fast view
+took the slow clock-to-output. It is taken with the clocks propagated
+through the level's own tree on its extracted wires, so its clock-to-output
+arcs and input checks carry the insertion delay, from the flow mode's SDC
+read without ``set_driving_cell``: the model would otherwise count the
+clock port's assumed driver into every arc, and the chip counts its own.
+The mode SDCs keep the drivers and loads that section 7 gives.
