@@ -139,6 +139,15 @@ M8      27fca40*    jdir_bank  mutants            --        --           --     
 M9      27fca40*    jdir_top   mutants            --        --           --         --        --     --              30 of 30, control 20 of 20
 G2      18a636c     both       make signoff       0.0       0            +8.1 (FF)  1,729     0      88,104, 73.0%   partition PASS, top OPEN on ir; 2 self-tests failed
 K11     0f34942     both       CI rehearsal       --        --           +178.4     --        --     --              40 pass, 0 fail, 42 min, beside G2
+T28     17c2263*    jdir_top   global route       0.0       --           +8.3 (FF)  1,593     --     87,690          built alone in the working checkout: as R11
+T29     17c2263     jdir_top   global route       0.0       --           +8.3 (FF)  1,593     --     87,690          built alone in a clean clone: as R11
+T30     17c2263     jdir_top   global route       0.0       --           +8.3 (FF)  1,593     --     87,690          built alone in G1's folder: as R11
+G3      17c2263     both       make signoff       --        --           --         1,729     0      88,104, 73.0%   partition PASS; stopped for the settings fix
+T31     c035e42*    jdir_top   final (routed)     0.0       0            +9.2 (FF)  1,729     0      88,104, 73.0%   built alone after the fix: G2's database
+G4      c035e42     both       make signoff       0.0       0            +8.1 (FF)  1,729     0      88,104, 73.0%   partition PASS, top OPEN on ir; all own checks pass
+V1      c035e42     jdir_bank  release run        +45.8     0            +6.6 (FF)  --        0      --              G4's build: SIGNOFF PASS, 29 passed
+V2      c035e42     jdir_top   release run        0.0       0            +8.1 (FF)  --        0      --              G4's build: SIGNOFF FAIL, 30 passed, failed: ir
+K12     c035e42     both       CI rehearsal       --        --           +178.4     --        --     --              43 pass, 0 fail, 37 min, beside G4 and V2
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -180,3 +189,11 @@ and B6 to M9 the testbench in a second checkout before its commit. From R8
 on, overflow is counted in tracks at the end of the global-route stage,
 after its repair. R11, T27 and R12 ran in a second checkout, G1 and G2 in
 clean clones.
+
+Runs T28 to K12 are recorded in ``release-1.0.rst``. A star on T28 marks the
+working tree of commit 17c2263 before its commit, and on T31 that of
+commit c035e42 before its commit. T28 to T30 and T31 give the top after
+global routing, where their builds part; T31's final database is G2's byte
+for byte. G4's figures equal G2's in every sign-off figure and own check.
+V1 and V2 ran on G4's build in its clean clone, each into a folder of its
+own.
