@@ -91,11 +91,10 @@ module jdir_outstanding_table
     logic [LOCAL_BITS-1:0]     second_local;
     logic [7:0]                picked_tag;
 
-    // Stop taking acknowledgments while the completed grants could overflow
-    assign space = (32'(done_count) + 32'(first_valid) + 32'(second_valid)) < DONE_DEPTH;
-
+    // Acknowledgments are taken whatever the egress ports do. A grant whose
+    // last acknowledgment finds the completed grants full waits in its entry.
     for (genvar p = 0; p < PORTS; p++) begin : g_port
-      assign ack_request[p] = ack_valid[p] && (ack_tag[p][0] == 1'(q)) && space;
+      assign ack_request[p] = ack_valid[p] && (ack_tag[p][0] == 1'(q));
     end
 
     jdir_rr_arbiter #(
@@ -142,7 +141,6 @@ module jdir_outstanding_table
     logic                  first_grant;
     logic                  counted;
     logic                  last;
-    logic                  read_enable;
 
     logic unused_parity;
 
@@ -161,7 +159,6 @@ module jdir_outstanding_table
     assign first_grant = grant_flag[first_local];
     assign counted     = first_valid && in_range && (first_count != 4'd0);
     assign last        = counted && (first_count == 4'd1);
-    assign read_enable = last && first_grant;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -188,6 +185,62 @@ module jdir_outstanding_table
     assign victim_inflight[q] = first_tag[INFLIGHT_BITS:1];
 
     // ----------------------------------------------------------------------
+    // Grant readout
+    // ----------------------------------------------------------------------
+
+    // A completed grant is read at its last acknowledgment while the
+    // completed grants have room and none waits. Otherwise it waits in its
+    // entry, and waiting grants are read in round-robin order.
+    logic [HALF-1:0]       waiting;
+    logic [HALF-1:0]       waiting_pick;
+    logic                  any_waiting;
+    logic                  fresh;
+    logic                  read_enable;
+    logic                  read_waiting;
+    logic                  read_fresh;
+    logic [LOCAL_BITS-1:0] waiting_local;
+    logic [LOCAL_BITS-1:0] read_local;
+
+    assign space        = (32'(done_count) + 32'(second_valid)) < DONE_DEPTH;
+    assign any_waiting  = |waiting;
+    assign fresh        = last && first_grant;
+    assign read_waiting = space && any_waiting;
+    assign read_fresh   = space && !any_waiting && fresh;
+    assign read_enable  = read_waiting || read_fresh;
+    assign read_local   = any_waiting ? waiting_local : first_local;
+
+    jdir_rr_arbiter #(
+      .N (HALF)
+    ) u_readout (
+      .clk     (clk),
+      .rst_n   (rst_n),
+      .request (waiting),
+      .advance (read_waiting),
+      .grant   (waiting_pick)
+    );
+
+    always_comb begin
+      waiting_local = '0;
+      for (int k = 0; k < HALF; k++) begin
+        if (waiting_pick[k])
+          waiting_local = waiting_local | LOCAL_BITS'(k);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting <= '0;
+      end else begin
+        for (int k = 0; k < HALF; k++) begin
+          if (fresh && !read_fresh && (first_local == LOCAL_BITS'(k)))
+            waiting[k] <= 1'b1;
+          else if (read_waiting && waiting_pick[k])
+            waiting[k] <= 1'b0;
+        end
+      end
+    end
+
+    // ----------------------------------------------------------------------
     // Request records
     // ----------------------------------------------------------------------
 
@@ -196,7 +249,7 @@ module jdir_outstanding_table
     jdir_sram_outstanding u_records (
       .clk          (clk),
       .read_enable  (read_enable),
-      .read_index   (7'(first_local)),
+      .read_index   (7'(read_local)),
       .read_data    (read_data),
       .write_enable (write_valid[q]),
       .write_index  (7'(write_local)),
@@ -211,7 +264,7 @@ module jdir_outstanding_table
     end
 
     always_ff @(posedge clk) begin
-      second_local <= first_local;
+      second_local <= read_local;
     end
 
     // ----------------------------------------------------------------------
