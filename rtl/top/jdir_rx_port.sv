@@ -16,7 +16,8 @@ module jdir_rx_port
   output logic [1:0]              rx_credit,
 
   // Request queue to the crossbar, destination TOTAL_SUBBANKS is the configuration unit
-  input  logic [TOTAL_SUBBANKS:0] destination_ready,
+  output logic [TOTAL_SUBBANKS:0] offer_available,
+  input  logic [TOTAL_SUBBANKS:0] offer_assign,
   output logic                    offer_valid,
   output logic [TOTAL_SUBBANKS:0] offer_destination,
   output logic [REQ_BITS-1:0]     offer_data,
@@ -42,9 +43,11 @@ module jdir_rx_port
   logic [31:0]                flit_data;
   logic                       flit_request;
   logic                       flit_ack;
-  logic                       flit_config;
   logic                       flit_config_address;
+  logic [DESTS-1:0]           flit_destination;
   logic [3:0]                 rx_opcode;
+  logic                       rx_config;
+  logic [SUBBANK_BITS-1:0]    rx_subbank;
 
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -58,31 +61,35 @@ module jdir_rx_port
 
   assign unused_flit = ^rx_flit[FLIT_ADDR_LSB-1:32];
 
-  // The opcode class is decoded here to shorten the pick in stage 2. The
-  // address select takes its own copy of the configuration flag.
+  // The opcode class and the destination are decoded here to shorten the
+  // match of the next offers in stage 2.
   assign rx_opcode = rx_flit[FLIT_OPCODE_LSB +: 4];
+  assign rx_config = (rx_opcode == OP_CFG_WRITE) || (rx_opcode == OP_CFG_READ);
+
+  jdir_hash u_hash (
+    .region  (rx_flit[FLIT_ADDR_LSB + 4 +: LINE_ADDR_BITS - 4]),
+    .subbank (rx_subbank)
+  );
 
   always_ff @(posedge clk) begin
     flit_head           <= rx_flit[FLIT_BITS-1:FLIT_ADDR_LSB];
     flit_data           <= rx_flit[31:0];
     flit_request        <= (rx_opcode >= OP_READ) && (rx_opcode <= OP_CFG_READ);
     flit_ack            <= (rx_opcode == OP_ACK);
-    flit_config         <= (rx_opcode == OP_CFG_WRITE) || (rx_opcode == OP_CFG_READ);
-    flit_config_address <= (rx_opcode == OP_CFG_WRITE) || (rx_opcode == OP_CFG_READ);
+    flit_config_address <= rx_config;
+    flit_destination    <= rx_config ? DESTS'(1) << TOTAL_SUBBANKS : DESTS'(1) << rx_subbank;
   end
 
   // ------------------------------------------------------------------------
-  // Stage 2 decode and hash
+  // Stage 2 decode
   // ------------------------------------------------------------------------
 
   logic [3:0]                opcode;
   logic [7:0]                tag;
   logic [LINE_ADDR_BITS-1:0] line_address;
   logic                      is_request;
-  logic                      is_config;
   logic                      is_ack;
   logic                      bad_opcode;
-  logic [SUBBANK_BITS-1:0]   subbank;
   logic [DESTS-1:0]          new_destination;
   logic [LINE_ADDR_BITS-1:0] new_address;
   logic                      request_push;
@@ -91,17 +98,11 @@ module jdir_rx_port
   assign tag          = flit_head[FLIT_TAG_LSB +: 8];
   assign line_address = flit_head[FLIT_ADDR_LSB +: LINE_ADDR_BITS];
 
-  assign is_config  = flit_config;
   assign is_request = flit_request;
   assign is_ack     = flit_ack;
   assign bad_opcode = flit_valid && !is_request && !is_ack;
 
-  jdir_hash u_hash (
-    .region  (line_address[LINE_ADDR_BITS-1:4]),
-    .subbank (subbank)
-  );
-
-  assign new_destination = is_config ? DESTS'(1) << TOTAL_SUBBANKS : DESTS'(1) << subbank;
+  assign new_destination = flit_destination;
 
   // A configuration entry keeps its register and write data in the address field
   assign new_address = flit_config_address ? {line_address[LINE_ADDR_BITS-1 -: 8], 2'b00, flit_data}
@@ -180,28 +181,27 @@ module jdir_rx_port
   // Offer register
   // ------------------------------------------------------------------------
 
-  // The offer for the crossbar is picked a cycle ahead and held as a pointer
-  // to its queue entry. The pick already counts the push of this cycle and
-  // leaves the late accept of the current offer to the final select.
+  // The crossbar assigns each port the destination of its next offer a cycle
+  // ahead, from the destinations that each port can offer then. The offer is
+  // held as a pointer to its queue entry. Availability counts the push of
+  // this cycle and assumes that the current offer is accepted, and the late
+  // accept only decides whether a refused offer is made again.
   logic                          offer_held;
   logic [ENTRIES-1:0]            offer_slot;
   logic [DESTS-1:0]              offer_last;
   logic [DESTS-1:0][ENTRIES-1:0] match;
   logic [DESTS-1:0][ENTRIES-1:0] head;
   logic [DESTS-1:0]              waiting;
-  logic [DESTS-1:0]              candidate;
-  logic [DESTS-1:0]              other;
-  logic [DESTS-1:0]              other_pick;
-  logic [ENTRIES-1:0]            other_slot;
-  logic                          other_found;
+  logic [ENTRIES-1:0]            assign_slot;
   logic [ENTRIES-1:0]            same_match;
   logic                          same_push;
   logic                          same_found;
   logic [ENTRIES-1:0]            same_slot;
   logic                          refused;
+  logic                          assigned;
+  logic                          assign_same;
 
-  // Queue heads, with the push as the youngest entry. The current offer is
-  // the head of its own destination and is never picked for another.
+  // Queue heads, with the push as the youngest entry
   always_comb begin
     for (int d = 0; d < DESTS; d++) begin
       for (int e = 0; e < ENTRIES; e++)
@@ -209,29 +209,11 @@ module jdir_rx_port
       for (int e = 0; e < ENTRIES; e++)
         head[d][e] = (match[d][e] && !(|(match[d] & entry_older[e]))) ||
                      (!(|match[d]) && write_slot[e] && new_destination[d]);
-      waiting[d]   = (|match[d]) || (request_push && new_destination[d]);
-      candidate[d] = waiting[d] && destination_ready[d];
+      waiting[d] = (|match[d]) || (request_push && new_destination[d]);
     end
   end
 
-  // Round robin from the destination above the last offer, which comes last
-  assign other = candidate & ~offer_last;
-
-  jdir_rr_next #(
-    .N (DESTS)
-  ) u_pick (
-    .request (other),
-    .last    (offer_last),
-    .grant   (other_pick)
-  );
-
-  always_comb begin
-    other_slot = '0;
-    for (int d = 0; d < DESTS; d++)
-      other_slot |= {ENTRIES{other_pick[d]}} & head[d];
-  end
-
-  // Next head of the last destination once its offer is accepted
+  // Next head of the current destination once its offer is accepted
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
       same_match[e] = entry_live[e] && !(offer_held && offer_slot[e]) &&
@@ -242,8 +224,21 @@ module jdir_rx_port
                      (!(|same_match) && write_slot[e] && same_push);
   end
 
-  assign other_found = |other;
-  assign same_found  = ((|same_match) || same_push) && (|(destination_ready & offer_last));
+  assign same_found = (|same_match) || same_push;
+
+  always_comb begin
+    for (int d = 0; d < DESTS; d++)
+      offer_available[d] = (offer_held && offer_last[d]) ? same_found : waiting[d];
+  end
+
+  always_comb begin
+    assign_slot = '0;
+    for (int d = 0; d < DESTS; d++)
+      assign_slot |= {ENTRIES{offer_assign[d]}} & head[d];
+  end
+
+  assign assigned    = |offer_assign;
+  assign assign_same = offer_held && (|(offer_assign & offer_last));
   assign refused     = offer_held && !offer_accept;
 
   always_ff @(posedge clk) begin
@@ -252,12 +247,13 @@ module jdir_rx_port
       offer_slot <= '0;
       offer_last <= DESTS'(1) << TOTAL_SUBBANKS;
     end else begin
-      offer_held <= other_found || same_found || refused;
-      if (other_found) begin
-        offer_slot <= other_slot;
-        offer_last <= other_pick;
-      end else if (!refused) begin
-        offer_slot <= same_slot;
+      offer_held <= assigned;
+      if (assign_same) begin
+        if (!refused)
+          offer_slot <= same_slot;
+      end else if (assigned) begin
+        offer_slot <= assign_slot;
+        offer_last <= offer_assign;
       end
     end
   end

@@ -319,11 +319,12 @@ module jdir_top
   logic [PORTS-1:0][FLIT_BITS-1:0]        rx_flit;
   logic [PORTS-1:0]                       rx_valid;
   logic [PORTS-1:0][1:0]                  rx_credit;
+  logic [PORTS-1:0][TOTAL_SUBBANKS:0]     offer_available;
+  logic [PORTS-1:0][TOTAL_SUBBANKS:0]     offer_assign;
   logic [PORTS-1:0]                       offer_valid;
   logic [PORTS-1:0][TOTAL_SUBBANKS:0]     offer_destination;
   logic [PORTS-1:0][REQ_BITS-1:0]         offer_data;
   logic [PORTS-1:0]                       offer_accept;
-  logic [TOTAL_SUBBANKS:0]                destination_ready;
   logic [PORTS-1:0]                       ack_valid;
   logic [PORTS-1:0][7:0]                  ack_tag;
   logic [PORTS-1:0]                       ack_pop;
@@ -364,7 +365,8 @@ module jdir_top
       .rx_flit           (rx_flit[n]),
       .rx_valid          (rx_valid[n]),
       .rx_credit         (rx_credit[n]),
-      .destination_ready (destination_ready),
+      .offer_available   (offer_available[n]),
+      .offer_assign      (offer_assign[n]),
       .offer_valid       (offer_valid[n]),
       .offer_destination (offer_destination[n]),
       .offer_data        (offer_data[n]),
@@ -391,11 +393,12 @@ module jdir_top
   jdir_request_crossbar u_request_crossbar (
     .clk               (core_clk),
     .rst_n             (top_rst_n),
+    .offer_available   (offer_available),
+    .offer_assign      (offer_assign),
     .offer_valid       (offer_valid),
     .offer_destination (offer_destination),
     .offer_data        (offer_data),
     .offer_accept      (offer_accept),
-    .destination_ready (destination_ready),
     .req_valid         (req_valid),
     .req_data          (req_data),
     .req_credit        (req_credit),
