@@ -382,3 +382,4 @@ check-shares-selftest:
 
 include tests/targets.mk
 include tests/clocks.mk
+include tests/workload.mk

@@ -66,12 +66,14 @@ the simulator. Test register inputs change 2 ns after the rising edge of
 One partner model sits on each channel and follows the Jacobsite-DIR
 interface, section 2. It counts the request and acknowledgment credits that
 the block returns and sends only while it holds one of the flit's class. Its
-egress buffer holds 4 to 15 entries (8 by default). It returns its initial
+egress buffer holds 1 to 15 entries (8 by default). It returns its initial
 egress credits, one a cycle, only after the first request credit from the
 block, and then one credit for each flit it consumes. Consumption can be
 random or withheld. It answers every ``INVALIDATE`` with exactly one ``ACK``
 with the same tag, after a random or withheld delay, and drops the lines
-when the ``INVALIDATE`` arrives. Requests come from a queue that the test
+when the ``INVALIDATE`` arrives. A partner can be set to keep an
+``INVALIDATE`` in its buffer entry until it sends the ``ACK``, and to free
+the entry in that cycle. Requests come from a queue that the test
 fills. The partner picks a tag that no request of its own still holds, and an
 ``ACK`` goes ahead of a request. It clears its channel state while ``rst_n``
 is low in the functional mode.
@@ -100,6 +102,7 @@ Line-set eviction                       In the line-set test of the collisions r
 In-flight table                         In the in-flight test of the collisions run, a miss whose set has every way in flight is not answered and evicts nothing while they stay in flight. An ``IOREAD`` is answered while 14 entries of its sub-bank are in use and waits while 15 are (specification, section 5.5).
 Latency                                 In the latency tests, a request sampled at edge t is answered at edge t + 9, or its first ``INVALIDATE`` leaves at t + 9 (section 3.6). This includes a line miss with a free way that is decided while every in-flight entry is in use.
 Credits                                 A partner never holds more than 8 request or 4 acknowledgment credits, never gets a flit without an egress credit, and never gives more than 15.
+Acknowledgment credits                  In every run, each acknowledgment-class flit gets its credit back within 64 cycles of the edge at which the block samples it, in the order sent.
 Reset                                   From the fifth cycle of ``rst_n`` low until the first credit after the sweep, no flit and no credit leave the block. The first credit comes 256 to 320 cycles after ``rst_n`` rises.
 Configuration                           Register reads return the values of section 5.1. Counters must lie in the range that the test sets, and ``PROTOCOL_ERRORS`` equals the bad flits sent since the last clear.
 Pass-through                            ``pt_out`` equals ``pt_in`` of the previous cycle in the functional mode.
@@ -110,6 +113,11 @@ Group clocks                            While the bench's copy of ``shift_select
 Line entries                            Each time the bench waits for a quiet block after the sweep, every line entry that decodes without a double error and is not invalid belongs to its own sub-bank and to a present line of a split region in its set, unless a region way of that set holds a double error (specification, section 5.6).
 Watchdog                                A run fails after 4,000 cycles without an egress flit while requests are outstanding, after 200,000 cycles, or after 5 ms of simulated time.
 ======================================  ==============================================================================
+
+The bound on acknowledgment credits is twice the longest wait in a block
+that takes one acknowledgment a cycle in each half of the outstanding table
+(specification, section 4.4). Each of the eight ports holds at most four, so
+one acknowledgment can wait behind 31 others of its half.
 
 1.5 Directory model
 -------------------
@@ -187,14 +195,19 @@ exact checks and latency checks.
    * - Run
      - Content
    * - ``+test=workload``
-     - Every chiplet reads both lines of 16 regions in each sub-bank, then
-       each channel offers one request every cycle. The eight requests of a
-       round go to a random permutation of the eight sub-banks and are reads
-       of lines the chiplet already shares, or I/O reads, so no row changes.
-       Regions rotate within a sub-bank so that no two requests to one region
-       are in flight together. The throughput is counted over a 2,000-cycle
-       window after 300 cycles at full rate. The run fails if the model sees
-       a row write in the window.
+     - Every chiplet reads both lines of 16 regions in each sub-bank (64 at 1
+       sub-bank a partition), then each channel offers one request every
+       cycle. The eight requests of a round go to the sub-banks in a random
+       arrangement, one to each at 2 sub-banks a partition and two to each
+       at 1, and are reads of lines the chiplet already shares, or I/O reads,
+       so no row changes. A round is issued while every chiplet's queue holds
+       fewer than four requests, so no chiplet runs ahead of another by more
+       than four rounds. Regions rotate within a sub-bank so that no two
+       requests to one region are in flight together. At 1 sub-bank a
+       partition the requests queue at the top, which the longer rotation
+       allows for. The throughput is counted over a 2,000-cycle window after
+       300 cycles at full rate. The run fails if the model sees a row write
+       in the window.
    * - ``+test=mixed``
      - Reads, writes, evictions and I/O reads of 768 lines in 192 regions at
        independently hashed random addresses, at full offered rate over a
@@ -308,6 +321,20 @@ exact checks and latency checks.
        read-only and unused registers in traffic. Four bad opcodes of both
        classes, counted and cleared, then 65,600 bad flits, after which
        ``PROTOCOL_ERRORS`` must read 0xFFFF.
+
+       Last, two tests of acknowledgments behind full egress buffers, each
+       after ``rst_n``. Chiplets 0 to 2 own 24 regions. Chiplet 5 fills its
+       egress buffer and withholds it for 420 cycles, in which it writes 12
+       of the regions and chiplets 6 and 7 then write the other 12, so the
+       acknowledgments of chiplets 0 to 2 meet grants that wait for chiplet 5.
+       Then chiplet 3 gives the block one egress credit and keeps each
+       ``INVALIDATE`` in its buffer entry until its ``ACK`` has been sent,
+       and frees other entries at random one or more cycles after they
+       arrive. Every chiplet acknowledges within a cycle. Chiplet 3 owns 31
+       regions and every other chiplet five. Chiplet 3 then writes the other
+       chiplets' 35 lines while they write its 31, one request every two
+       cycles on each side. Every request must be answered within 2,000
+       cycles, or the run reports the number left and ends.
    * - ``+test=random +seed=1``
      - 5,000 random requests to 16 lines in 4 regions, with random egress
        buffers (4 to 15), consumption rates and acknowledgment delays. Every
@@ -336,6 +363,28 @@ Figure                          Value        Run               Note
 ``rows_written_per_kcycle``     2049         ``mixed``         Model count
 ``rows_per_lookup``             1.154        ``mixed``         u of section 3.6
 ==============================  ===========  ================  ===================
+
+Sign-off builds the testbench at the package's ``SUBBANKS`` (2). The other
+accepted value is checked by the project's own check ``make
+check-workload-subbanks1``, outside sign-off. It writes a copy of the
+package with ``SUBBANKS`` set to 1 into ``build/checks/workload_subbanks1``
+and stops unless exactly one line has changed. It then builds the testbench
+against the copy with the project's simulator and makes the workload run
+for seeds 1 to 4, each given to the simulator and as ``+seed``. Each run
+must end in ``BENCH PASS``, print 4 sub-banks and reach 950 lookups per
+1,000 cycles in each sub-bank, which is ``lookups_per_kcycle`` divided by
+``subbanks`` as in the sign-off goal. CI and ``make signoff`` both make the
+check. Its figures on the RTL of commit 87483fb are given in the following
+table.
+
+====  ======================  ============  ======
+Seed  ``lookups_per_kcycle``  A sub-bank    Result
+====  ======================  ============  ======
+1     3510                    877.5         fail
+2     3456                    864.0         fail
+3     3486                    871.5         fail
+4     3515                    878.8         fail
+====  ======================  ============  ======
 
 4 Results
 =========
@@ -401,6 +450,27 @@ run B3 because the bench judged a step before the victim's ``INVALIDATE``
 had left the block, and the bench has waited for a quiet block before
 judging since run B4 (record of run B4).
 
+The tests of acknowledgments behind full egress buffers and the workload
+check at 1 sub-bank a partition miss on the RTL of commit 87483fb. The
+``credits`` run fails in the sign-off simulator after 14,812 cycles, and
+every other run passes. While chiplet 5 withholds egress, the block takes
+the acknowledgments of chiplets 0 to 2 but returns their credits only once
+chiplet 5 drains, so 12 of them come back later than 64 cycles. With
+chiplet 3 at one egress credit, the block stops returning chiplet 3's
+acknowledgment credits, chiplet 3's only entry holds an ``INVALIDATE`` that
+it cannot acknowledge, grants wait for chiplet 3's egress credit, and
+nothing moves again, with 27 requests unanswered. Lines of the run's log
+are given below::
+
+    ERROR: cycle 12004: chiplet 2: no acknowledgment credit 64 cycles after the ACK sampled at cycle 11939
+    ERROR: cycle 13033: chiplet 3: no acknowledgment credit 64 cycles after the ACK sampled at cycle 12968
+    ERROR: cycle 14812: 27 requests unanswered 2000 cycles after the crossing writes
+    NOTE chiplet 3: queue 0, acks 1, request credits 8, ack credits 0, egress used 0, held for an ACK 1, block credits 0, pending 14
+    BENCH FAIL
+
+The workload reaches 864 to 879 lookups per 1,000 cycles in each sub-bank
+at 1 sub-bank a partition (section 3), against the target of 950.
+
 4.4 Checks seen to fail
 -----------------------
 
@@ -420,6 +490,16 @@ Region never held in flight                         Acknowledged before response
 ``PROTOCOL_ERRORS`` without saturation              Configuration
 Mode changed with ``clk`` running (bench edited)    Mode change assertion
 ==================================================  ===========================================================
+
+The checks added for the acknowledgment credits and the workload at 1
+sub-bank a partition were seen to fail on the RTL of commit 87483fb itself,
+as section 4.3 gives. With the completed-grant queue of the outstanding
+table deepened from 4 to 64 entries in a copy of that RTL, so that an
+acknowledgment never waits for a grant, the ``credits`` run passes in 13,167
+cycles and every other run passes as before. The package copy of the
+workload check was seen to stop with a package that already holds
+``SUBBANKS = 1`` (0 lines changed) and with one that holds the line twice (2
+lines changed).
 
 The ``ERROR`` check was seen to fail on the RTL with the ``ecc`` test
 edited, once with the double error marked in the wrong region of set 44
@@ -547,6 +627,10 @@ request gets a second in-flight entry and is answered twice.
 5 Limits of the bench
 =====================
 
+At 1 sub-bank a partition only the workload run is made. The other runs,
+among them the tests of acknowledgment credits, are made at 2 sub-banks a
+partition only.
+
 The bench does not check ``scan_out``, because the RTL has no scan chains. A
 victim choice is not predicted, so regions in overflowing sets get the
 coherence checks but not the exact ones. The walk checks only the property
@@ -598,6 +682,11 @@ way, and each should be stated there.
   line-set test takes a ``READ`` that adds a sharer to a line entry as a use
   of that entry. A lookup of a region that is not split is taken to leave
   the pseudo-LRU bit of its line set as it was.
+* The interface names no least egress buffer. The bench takes a partner
+  with one entry as allowed, and one that frees an ``INVALIDATE``'s entry
+  only in the cycle in which it sends the ``ACK``.
+* The interface gives no time within which an acknowledgment credit returns.
+  The bench takes 64 cycles (section 1.4).
 * A response held at the top by a chiplet that withholds egress credits also
   holds back other chiplets' responses from the same sub-bank. The interface
   does not forbid this, and the ``credits`` run tests one chiplet at a time.

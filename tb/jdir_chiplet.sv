@@ -52,11 +52,13 @@ package jdir_chiplet_pkg;
     jdir_channel_observer model;
 
     // ---------------------------------------------------------------- settings
-    int egress_size     = 8;
-    int consume_percent = 100;
-    bit hold_egress     = 0;
-    int ack_delay_max   = 0;
-    bit hold_acks       = 0;
+    int egress_size      = 8;
+    int consume_percent  = 100;
+    bit hold_egress      = 0;
+    int ack_delay_max    = 0;
+    bit hold_acks        = 0;
+    bit ack_frees_entry  = 0;
+    int ack_credit_limit = 64;
 
     // ---------------------------------------------------------------- channel state
     request_t queue [$];
@@ -69,6 +71,9 @@ package jdir_chiplet_pkg;
     int       credits_to_send;
     bit [7:0] next_tag;
     int       line_busy [bit [41:0]];
+    int       held_invalidations;
+    longint   ack_owed [$];
+    int       ack_owed_late;
 
     // ---------------------------------------------------------------- counts
     int credits_received;
@@ -94,6 +99,9 @@ package jdir_chiplet_pkg;
       queue.delete();
       acks.delete();
       line_busy.delete();
+      ack_owed.delete();
+      held_invalidations   = 0;
+      ack_owed_late        = 0;
       request_credits      = 0;
       ack_credits          = 0;
       first_credit         = 0;
@@ -167,6 +175,19 @@ package jdir_chiplet_pkg;
         ack_credits_received++;
         if (ack_credits > RX_ACK_CREDITS)
           model.fail($sformatf("chiplet %0d holds %0d acknowledgment credits", id, ack_credits));
+        if (ack_credits_received > RX_ACK_CREDITS && ack_owed.size() != 0) begin
+          ack_owed.pop_front();
+          if (ack_owed_late > 0)
+            ack_owed_late--;
+        end
+      end
+
+      // Acknowledgment credits come back in time, each late one reported once
+      if (ack_credit_limit > 0 && ack_owed_late < ack_owed.size()
+          && cycle - ack_owed[ack_owed_late] > ack_credit_limit) begin
+        model.fail($sformatf("chiplet %0d: no acknowledgment credit %0d cycles after the ACK sampled at cycle %0d",
+                             id, ack_credit_limit, ack_owed[ack_owed_late]));
+        ack_owed_late++;
       end
 
       // Egress flit
@@ -176,7 +197,10 @@ package jdir_chiplet_pkg;
           model.fail($sformatf("chiplet %0d got a flit without a credit", id));
         else
           block_credits--;
-        egress_used++;
+        if (ack_frees_entry && tx_flit[95:92] == OP_INVALIDATE)
+          held_invalidations++;
+        else
+          egress_used++;
         if (tx_flit[95:92] != OP_INVALIDATE && model.pending_tag(id, tx_flit[91:84])) begin
           bit [41:0] line;
           line = model.pending_line(id, tx_flit[91:84]);
@@ -197,15 +221,6 @@ package jdir_chiplet_pkg;
         credits_to_send++;
       end
 
-      out_credit = 0;
-      if (credits_to_send > 0) begin
-        out_credit = 1;
-        credits_to_send--;
-        block_credits++;
-        if (block_credits > 15)
-          model.fail($sformatf("chiplet %0d gave the block more than 15 credits", id));
-      end
-
       // Ingress flit: acknowledgments first
       out_valid = 0;
       if (!hold_acks && acks.size() != 0 && acks[0].ready <= cycle && ack_credits > 0) begin
@@ -213,8 +228,13 @@ package jdir_chiplet_pkg;
         out_flit  = request_flit(OP_ACK, acks[0].tag, 42'h0);
         ack_credits--;
         flits_sent++;
+        ack_owed.push_back(cycle + 1);
         model.on_ack(id, acks[0].tag, cycle + 1);
         acks.pop_front();
+        if (held_invalidations > 0) begin
+          held_invalidations--;
+          credits_to_send++;
+        end
       end else if (queue.size() != 0 && queue[0].not_before <= cycle + 1) begin
         bit ack_class;
         int tag;
@@ -224,16 +244,28 @@ package jdir_chiplet_pkg;
           out_valid = 1;
           out_flit  = queue[0].flit;
           out_flit[91:84] = 8'(tag);
-          if (ack_class)
+          if (ack_class) begin
             ack_credits--;
-          else
+            ack_owed.push_back(cycle + 1);
+          end else begin
             request_credits--;
+          end
           if (first_send_cycle < 0)
             first_send_cycle = cycle + 1;
           flits_sent++;
           model.on_request(id, out_flit, cycle + 1);
           queue.pop_front();
         end
+      end
+
+      // Credits to the block, after the ACK that may free an entry
+      out_credit = 0;
+      if (credits_to_send > 0) begin
+        out_credit = 1;
+        credits_to_send--;
+        block_credits++;
+        if (block_credits > 15)
+          model.fail($sformatf("chiplet %0d gave the block more than 15 credits", id));
       end
     endfunction
 

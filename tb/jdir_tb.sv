@@ -522,9 +522,9 @@ module jdir_tb;
 
   function void dump_state();
     for (int i = 0; i < PORTS; i++)
-      $display("NOTE chiplet %0d: queue %0d, acks %0d, request credits %0d, ack credits %0d, egress used %0d, block credits %0d, pending %0d",
+      $display("NOTE chiplet %0d: queue %0d, acks %0d, request credits %0d, ack credits %0d, egress used %0d, held for an ACK %0d, block credits %0d, pending %0d",
                i, chip[i].queue.size(), chip[i].acks.size(), chip[i].request_credits, chip[i].ack_credits,
-               chip[i].egress_used, chip[i].block_credits, model.chiplet_outstanding(i));
+               chip[i].egress_used, chip[i].held_invalidations, chip[i].block_credits, model.chiplet_outstanding(i));
     model.dump();
   endfunction
 
@@ -571,28 +571,31 @@ module jdir_tb;
   always @(posedge clk) begin
     case (generator)
 
+      // A round waits for the fullest queue, so that no chiplet runs more
+      // than gen_depth rounds ahead of another. Each sub-bank takes PORTS /
+      // TOTAL_SUBBANKS requests of a round, in a random arrangement.
       GEN_WORKLOAD: begin
-        int lowest;
-        lowest = 1 << 30;
+        int highest;
+        highest = 0;
         for (int c = 0; c < PORTS; c++)
-          if (chip[c].queue.size() < lowest)
-            lowest = chip[c].queue.size();
-        if (lowest < gen_depth) begin
-          int order [TOTAL_SUBBANKS];
-          for (int s = 0; s < TOTAL_SUBBANKS; s++)
-            order[s] = s;
-          for (int s = TOTAL_SUBBANKS - 1; s > 0; s--) begin
+          if (chip[c].queue.size() > highest)
+            highest = chip[c].queue.size();
+        if (highest < gen_depth) begin
+          int order [PORTS];
+          for (int c = 0; c < PORTS; c++)
+            order[c] = c % TOTAL_SUBBANKS;
+          for (int c = PORTS - 1; c > 0; c--) begin
             int j;
             int t;
-            j        = $urandom_range(s, 0);
-            t        = order[s];
-            order[s] = order[j];
+            j        = $urandom_range(c, 0);
+            t        = order[c];
+            order[c] = order[j];
             order[j] = t;
           end
           for (int c = 0; c < PORTS; c++) begin
             int        s;
             bit [41:0] line;
-            s    = order[c % TOTAL_SUBBANKS];
+            s    = order[c];
             line = workload_lines[s][workload_next[s]];
             workload_next[s] = (workload_next[s] + 1) % workload_lines[s].size();
             chip[c].push(request_flit($urandom_range(1, 0) ? OP_READ : OP_IOREAD, 8'h00, line));
@@ -849,7 +852,9 @@ module jdir_tb;
     longint    rows;
     bit [41:0] lines [$];
 
-    regions = 16;
+    // With more than one request a round for each sub-bank, requests queue
+    // at the top, and a longer rotation keeps a region's requests apart.
+    regions = 16 * (PORTS / TOTAL_SUBBANKS) * (PORTS / TOTAL_SUBBANKS);
     window  = 2000;
     void'($value$plusargs("window=%d", window));
 
@@ -2062,6 +2067,97 @@ module jdir_tb;
     wait_idle();
   endtask
 
+  // ---------------------------------------------------------------- acknowledgment credits
+  // Chiplet 5 fills its egress buffer and withholds it while it writes
+  // twelve lines of chiplets 0 to 2, so its grants wait at the top. Then
+  // chiplets 6 and 7 write twelve more of their lines, and the hold lasts
+  // 300 cycles more. Every ACK of chiplets 0 to 2 must still be taken and
+  // its credit returned in time.
+  task automatic acks_past_withheld_egress();
+    localparam int LINES = 24;
+    bit [41:0] owned [LINES];
+
+    apply_reset(16);
+    for (int k = 0; k < LINES; k++) begin
+      owned[k] = line_of(k % TOTAL_SUBBANKS, 168 + k, 97, 0);
+      issue(k % 3, OP_WRITE, owned[k]);
+    end
+    wait_idle();
+
+    chip[5].hold_egress = 1;
+    for (int i = 0; i < chip[5].egress_size; i++)
+      issue(5, OP_IOREAD, line_of(i % TOTAL_SUBBANKS, 232 + i, 97, 0));
+    tick(60);
+    for (int k = 0; k < LINES / 2; k++)
+      issue(5, OP_WRITE, owned[k]);
+    tick(60);
+    for (int k = LINES / 2; k < LINES; k++)
+      issue(6 + k % 2, OP_WRITE, owned[k]);
+    tick(300);
+    chip[5].hold_egress = 0;
+    wait_idle();
+  endtask
+
+  // Chiplet 3 gives the block one egress credit and keeps an INVALIDATE in
+  // its buffer entry until it has sent the ACK. It owns 31 regions and every
+  // other chiplet five. Chiplet 3 then writes the other chiplets' lines
+  // while they write its own, a request every two cycles. Grants to chiplet
+  // 3 wait for its one entry, which waits for an acknowledgment credit, so
+  // the block must take ACKs whatever its egress ports hold.
+  task automatic acks_past_full_egress();
+    localparam int MINE   = 31;
+    localparam int THEIRS = 5;
+    int        others [PORTS - 1];
+    bit [41:0] mine   [MINE];
+    bit [41:0] theirs [$];
+    longint    start;
+
+    chip[3].egress_size     = 1;
+    chip[3].ack_frees_entry = 1;
+    chip[3].consume_percent = 50;
+    for (int c = 0; c < PORTS; c++)
+      chip[c].ack_delay_max = 1;
+    apply_reset(16);
+
+    for (int n = 0; n < PORTS - 1; n++)
+      others[n] = (n < 3) ? n : n + 1;
+    for (int k = 0; k < MINE; k++) begin
+      mine[k] = line_of(k % TOTAL_SUBBANKS, 200 + k, 98, 0);
+      issue(3, OP_WRITE, mine[k]);
+    end
+    foreach (others[n])
+      for (int k = 0; k < THEIRS; k++) begin
+        theirs.push_back(line_of((n + 3 * k) % TOTAL_SUBBANKS, 64 + THEIRS * n + k, 98, 0));
+        issue(others[n], OP_WRITE, theirs[$]);
+      end
+    wait_idle();
+
+    start = cycle + 4;
+    foreach (theirs[i])
+      chip[3].push(request_flit(OP_WRITE, 8'h00, theirs[i]), start + 2 * i);
+    for (int k = 0; k < MINE; k++)
+      chip[others[k % (PORTS - 1)]].push(request_flit(OP_WRITE, 8'h00, mine[k]), start + 2 * (k + k / 7));
+    for (int waited = 0; !all_idle(); waited++) begin
+      if (waited == 2000) begin
+        int unanswered;
+        unanswered = 0;
+        for (int c = 0; c < PORTS; c++)
+          unanswered += model.chiplet_outstanding(c);
+        fail($sformatf("%0d requests unanswered 2000 cycles after the crossing writes", unanswered));
+        dump_state();
+        finish_run();
+      end
+      @(posedge clk);
+    end
+    wait_idle();
+
+    chip[3].egress_size     = 8;
+    chip[3].ack_frees_entry = 0;
+    chip[3].consume_percent = 100;
+    for (int c = 0; c < PORTS; c++)
+      chip[c].ack_delay_max = 0;
+  endtask
+
   task automatic test_credits();
     bit [31:0] data;
 
@@ -2136,6 +2232,11 @@ module jdir_tb;
     cfg_read(7, CFG_PROTOCOL_ERRORS, data);
     cfg_write(7, CFG_PROTOCOL_ERRORS, 32'h0);
     cfg_read(7, CFG_PROTOCOL_ERRORS, data);
+
+    // Acknowledgments while egress buffers stay full. The hold that ends
+    // comes first, because the other can hang the block for good.
+    acks_past_withheld_egress();
+    acks_past_full_egress();
   endtask
 
   // ---------------------------------------------------------------- test register

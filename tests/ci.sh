@@ -54,6 +54,7 @@ step() {
 (
   step bench_top  signoff run signoff/jdir_top.toml  --only lock,design,bench,coverage,mutants --out "$OUT/bench_top"
   step bench_bank signoff run signoff/jdir_bank.toml --only lock,design,bench,coverage,mutants --out "$OUT/bench_bank"
+  step workload_subbanks1 make check-workload-subbanks1
   echo "$passed $failed $failures" >"$OUT/function.status"
 ) &
 function_job=$!

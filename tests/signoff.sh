@@ -84,6 +84,7 @@ step scan_flush_bank    make LEVEL=jdir_bank check-scan-flush
 step scan_flush_top     make LEVEL=jdir_top check-scan-flush
 step reset_sim          make check-reset-sim
 step reset_sim_placed   make check-reset-sim-placed
+step workload_subbanks1 make check-workload-subbanks1
 step flat_timing        make check-flat-timing
 step equiv_bank         make LEVEL=jdir_bank check-equiv
 step equiv_top          make LEVEL=jdir_top check-equiv
