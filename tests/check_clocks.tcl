@@ -628,7 +628,7 @@ if {$level eq "jdir_top"} {
 # which opens on the falling edge of shift_g0. The margin is the shift hold
 # slack at the partition's scan input, whose check in the view holds the
 # insertion to the chain's first flop.
-if {$level eq "jdir_top" && $corner eq "SS"} {
+if {$level eq "jdir_top"} {
   set partition [lindex [dict keys [dict filter $partition_group value 4]] 0]
   set scan_inputs [get_pins -quiet "$partition/scan_in\\\[*\\\]"]
   if {[llength $scan_inputs] == 0} {

@@ -27,8 +27,14 @@ if {$mode in {func capture flow}} {
 }
 
 # ---------------------------------------------------------------- shift_clk
+# The lockup latches at the heads of groups 1 to 4 open on the falling edge
+# of shift_g0, so the shift hold of group 4's first flops rests on the high
+# time of shift_clk. It is timed at the least high time that the chip may
+# give, 2.4 ns at the pin, and not at half the period.
+set shift_high 2400
+
 if {$mode in {shift flow}} {
-  create_clock -name shift_clk -period $shift_period [get_ports shift_clk]
+  create_clock -name shift_clk -period $shift_period -waveform [list 0 $shift_high] [get_ports shift_clk]
   set_clock_uncertainty -setup 150 [get_clocks shift_clk]
   set_clock_uncertainty -hold  10  [get_clocks shift_clk]
 }
