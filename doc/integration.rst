@@ -194,7 +194,10 @@ Port           Rate       Period      Uncertainty,       Runs in          Driven
                                                                           to ``clk`` and ``shift_clk``
 =============  =========  ==========  =================  ===============  =============================================
 
-The rate of ``clk`` holds at SS, 0.63 V and 100 C. ``clk`` and
+The rate of ``clk`` holds at SS, 0.63 V and 100 C. ``shift_clk`` must be
+high for at least 2.4 ns of each period at the pin (48%), because the
+lockup latches at the heads of the partitions' chains open on its falling
+edge, and the shift constraints time their hold at that edge. ``clk`` and
 ``shift_clk`` run up the channel and along the spine to the clock control
 at its center, 168.2 um in all, where plain AND-OR multiplexers select each
 group's clock. The chip must therefore stop both clocks low, without a

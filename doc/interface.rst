@@ -110,16 +110,18 @@ Egress                    set by partner   ``txN_credit``, in, at most 15
 ========================  ===============  ==================================
 
 Egress has one class. A chiplet always accepts an egress flit and returns its
-credit when its buffer entry is free. A flit that arrives without a credit is a
-protocol violation by the partner, and its effect is undefined.
+credit when its buffer entry is free. A chiplet that does not free its buffer
+can hold up responses to every chiplet. A flit that arrives without a credit is
+a protocol violation by the partner, and its effect is undefined.
 
 2.2 Reset and initial credits
 -----------------------------
 
-While ``rst_n`` is low and for the reset sweep after it (section 6) the block
-returns no credit, sends no flit and accepts no flit. A partner holds no credit
-after the reset. When the sweep ends, each ingress port returns its initial
-credits, one pulse a cycle in each class. The egress credit counters are zero
+From the fourth rising edge of ``clk`` after ``rst_n`` falls, and for the reset
+sweep after its release (section 6), the block returns no credit, sends no flit
+and accepts no flit. A partner holds no credit after the reset. When the sweep
+ends, each ingress port returns its initial credits, one pulse a cycle in each
+class. The egress credit counters are zero
 after the reset. A partner sends its initial egress credits only after it has
 received its first request credit from the block. The partners leave reset
 before the sweep can end, so every initial credit is counted.
@@ -160,8 +162,8 @@ protocol error counter counts it.
 2.4 Egress flit format
 ----------------------
 
-The fields of an egress flit are given in the following table. Bits not listed
-are zero.
+The fields of an egress flit are given in the following table. Fields that the
+flit's opcode does not use are zero.
 
 =========  ===========  ==============================================
 Bits       Field        Use
@@ -261,8 +263,10 @@ sends the grant only once every one has acknowledged.
   as invalid with no sharers.
 
 A split region whose line entries are all shared is merged back into a shared
-region entry, with the union of the sharers and of the present lines, once the
-request that left it so has completed. The merge deletes the line entries.
+region entry once a ``READ`` that takes a line from its exclusive owner, or an
+``EVICT`` by that owner, has completed, with the union of the sharers of its
+line entries and the lines that have entries. The merge deletes the line
+entries, and a region with no line entry left becomes invalid.
 
 3.3 Victims
 -----------
@@ -287,7 +291,8 @@ lookup. A later request to a region waits until the earlier one's response has
 left its egress port, or for a victim until its last acknowledgment. A grant
 therefore always reaches its chiplet before any later invalidation of the same
 line. Responses to different regions, and to different chiplets, may leave in
-any order. Acknowledgments are never ordered against requests.
+any order. Acknowledgments are never ordered against requests. A chiplet sends
+``EVICT`` only for a line that it holds and has no request in flight for.
 
 3.5 Collisions
 --------------
@@ -364,18 +369,20 @@ entry when the last acknowledgment arrives.
 -------------------------
 
 ``CFG_WRITE`` and ``CFG_READ`` address the registers of the following table.
-Each is answered on the requester's egress channel. A write to a read-only or
-unused register is ignored, and a read of an unused register returns zero.
+Each is answered on the requester's egress channel. The latency of a
+configuration packet and the rate at which the block takes them are free. A
+write to a read-only or unused register is ignored, and a read of an unused
+register returns zero.
 
 =======  =====================  ======  ========================================================
 Reg      Name                   Access  Contents
 =======  =====================  ======  ========================================================
 0x00     ``ID``                 RO      0x4A444952
 0x01     ``STATUS``             RO      bit 0 reset sweep done, bits 15:8 number of sub-banks
-0x02     ``ECC_CORRECTED``      RW1     single-bit errors corrected, saturating at 0xFFFF; any write clears
-0x03     ``ECC_UNCORRECTABLE``  RW1     double-bit errors detected, saturating; any write clears
-0x04     ``PROTOCOL_ERRORS``    RW1     flits dropped for a bad opcode, saturating; any write clears
-0x05     ``INJECT``             RW      bits 2:0 global sub-bank, bit 3 store (0 region, 1 line), bit 4 double error; a write arms one injection
+0x02     ``ECC_CORRECTED``      RW1     lookups that corrected a single-bit error, saturating at 0xFFFF; any write clears
+0x03     ``ECC_UNCORRECTABLE``  RW1     lookups that read a double-bit error, saturating at 0xFFFF; any write clears
+0x04     ``PROTOCOL_ERRORS``    RW1     flits dropped for a bad opcode, saturating at 0xFFFF; any write clears
+0x05     ``INJECT``             RW      bits 2:0 global sub-bank, bit 3 store (0 region, 1 line), bit 4 double error; a write arms one injection; reads back bits 4:0 as last written, and zero above
 0x06     ``SCRATCH``            RW      32 bits, no function
 =======  =====================  ======  ========================================================
 
@@ -390,9 +397,9 @@ is written back unchanged when the other way of its row is written. A request
 that misses in a region set, or in the line set of a split region, that holds
 a way with a double error is answered with ``ERROR`` and changes nothing,
 because the lost entry may have been its own. A hit on another way of the set
-is served as usual. The counters count every way with an error that a
-lookup reads, so an entry that is read again before its row is rewritten is
-counted again.
+is served as usual. Each counter counts one for every lookup that reads at
+least one way with its kind of error, so an entry that is read again before its
+row is rewritten is counted again.
 
 5.3 Error injection
 -------------------
@@ -423,6 +430,9 @@ Bit    Update stage         Captured value
 6                           a protocol error has been seen
 7                           0
 =====  ===================  ===========================================
+
+Each of bits 4 to 6 is set by its event and cleared only by ``rst_n``. A write
+of a counter does not clear it.
 
 The update stage resets to 0 (functional mode) while ``tap_reset`` is high,
 whether or not ``tck`` runs. The modes are given in the following table. A mode

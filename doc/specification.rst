@@ -72,7 +72,7 @@ The units of ``jdir_top`` are listed in the following table.
 Unit                            Copies    Function
 ==============================  ========  =============================================================
 ``jdir_rx_port``                8         Ingress flit register, request and acknowledgment buffers, a queue for each sub-bank, decode
-``jdir_hash``                   1         Region address (bits 47:10) to global sub-bank index by XOR fold
+``jdir_hash``                   1         Global sub-bank index, the XOR of region address bits 47:10 taken in groups of log2(sub-banks of the block) bits from bit 10 up, the last group padded with zeros
 ``jdir_request_crossbar``       1         Matches the ports' sub-bank queues to the sub-banks, one request a sub-bank a cycle
 ``jdir_response_arbiter``       8         Chooses among responses, invalidations and configuration replies for one egress port
 ``jdir_invalidation_fanout``    1         Turns a target vector into ``INVALIDATE`` flits and counts acknowledgments
@@ -128,8 +128,8 @@ register of its state decision.
 =====  =========  ===========  ==============================================================
 Cycle  Edge       Level        Work in the cycle, register at its end
 =====  =========  ===========  ==============================================================
-1      t          top          ``rxN_flit`` ingress register
-2      t + 1      top          Decode and hash, sub-bank queue (bypassed when empty)
+1      t          top          ``rxN_flit`` ingress register, sub-bank hash
+2      t + 1      top          Decode, sub-bank queue (bypassed when empty), match of the next offers
 3      t + 2      top          Crossbar arbitration, spine request register
 4      t + 3      partition    Partition input register
 5      t + 4      sub-bank     In-flight check and allocate, operation select, SRAM address and enable
@@ -195,7 +195,7 @@ Request                                                         Port cycles besi
 ``READ`` that adds a sharer or a present line                   1 (region row)
 ``READ`` or ``WRITE`` region miss                               1 (region row), and the victim's invalidation
 ``WRITE`` that takes a region from its other holders            1 (region row)
-``READ``, ``WRITE`` or ``EVICT`` that changes a line entry      1 (line entry, with the region row in the same cycle)
+``READ``, ``WRITE`` or ``EVICT`` that changes a line entry      1 (line entry, and the region row in the same cycle when the region entry changes)
 ``WRITE`` that splits a region                                  1 (region row), and the split job
 ==============================================================  ==================================================
 
@@ -318,6 +318,31 @@ register-file macro and odd indices in the other, so it takes two
 allocations and two completions a cycle. Acknowledgment counts are in flops.
 Each in-flight entry has at most one outstanding record, so at most
 8 x 16 = 128 records are in use at 2 sub-banks and the table is never full.
+
+Each half takes one acknowledgment a cycle, whatever the egress ports do,
+because a chiplet may hold an ``INVALIDATE`` in its buffer until its
+``ACK`` has gone out. When the last acknowledgment of a grant arrives, its
+record is read into a queue of four completed grants ahead of the egress
+arbitration. If that queue is full, the grant waits in its entry with a
+waiting flag, and waiting grants are read in round-robin order as the queue
+drains. A grant for a chiplet that does not free its buffer therefore holds
+up later grants of its half, but never an acknowledgment.
+
+4.5 Request crossbar
+--------------------
+
+Each ingress port keeps its requests in one 8-entry queue, in arrival order
+for each destination. The crossbar matches ports to destinations a cycle
+ahead of each offer, from the destinations that each port can offer next.
+Each sub-bank first takes its turn port, (sub-bank + turn) mod 8, where the
+turn advances every cycle, so every port reaches every sub-bank within 8
+cycles. Each destination still unmatched then grants one of the ports still
+unmatched, the lowest at or above its turn port, and a port with several
+grants takes the lowest destination. A matched offer is accepted unless the
+configuration unit is busy. At 1 sub-bank a partition, ports that chose
+their destinations apart left a sub-bank without an offer in about one
+cycle in ten, which held the full-rate workload below its target
+(section 10.4).
 
 
 5 Ordering and the in-flight table
@@ -465,8 +490,7 @@ Clock            Period (ns)   Setup uncertainty    Hold uncertainty     Use
 ===============  ============  ===================  ===================  =============================================
 
 A partition has one clock pin, ``clk``, driven by its group's multiplexer.
-Its SDC names that clock ``clk`` in ``func`` and ``capture`` and
-``shift_clk`` in ``shift``.
+Its SDC names that clock ``clk`` in every mode.
 
 6.2 Modes
 ---------
@@ -561,8 +585,10 @@ The chain's cells are placed as fixed, abutted columns beside the
 multiplexers, so that each cell drives no more than about 0.3 fF of wire.
 The steps and the hold margin of group 4 are derived in the following table.
 Group 4's first flop is behind a lockup latch in the top (section 8.2) that
-opens on the falling edge of ``shift_g0``, half a period after the group 0
-edge.
+opens on the falling edge of ``shift_g0``. The block is timed for a
+``shift_clk`` high time of at least 2.4 ns at the pin (48% of the period),
+and the shift constraints place the falling edge there, so a longer high
+time only adds margin.
 
 ==============================================================  ============  ============
 Quantity                                                        FF (ps)       SS (ps)
@@ -571,7 +597,7 @@ One step, 24 ``BUFx2`` with the multiplexer input at its tap    295.3         60
 Shift skew within a group                                       40            60
 Gap between groups (step less skew)                             255.3         540.3
 Four steps and two lead cells (group 4 behind group 0)          1,206         2,451
-Latch opens, half of the 5.0 ns period                                        2,500
+Latch opens, least ``shift_clk`` high time                                    2,400
 Group 0 tree to the latch (run K9)                                            +470
 ``DLLx1`` clock to Q (latch opens)                                            +53.4
 Four steps and two lead cells                                                 -2,451
@@ -579,8 +605,8 @@ Partition's tree to its first flop (layout R10)                               -2
 Skew within group 4                                                           -60
 ``SDFHx1`` SI hold                                                            -8.0
 Hold uncertainty                                                              -10
-Hold margin at group 4's first flop                                           286
-Hold margin with 5% OCV on the chain and both trees (-156)                    130
+Hold margin at group 4's first flop                                           186
+Hold margin with 5% OCV on the chain and both trees (-156)                    30
 ==============================================================  ============  ============
 
 The latch and flop figures are read from the ASAP7 RVT SEQ Liberty at 20 ps
@@ -1013,8 +1039,10 @@ Sustained throughput             At least 950 lookups per 1,000 cycles in each s
 The sustained workload is the full-rate lookup workload. After a warm-up that
 records the sharers, it offers one request on every ingress channel in every
 cycle. At 2 sub-banks the eight requests of a cycle go to the eight
-sub-banks in a random permutation, and they are lookups that leave their entries unchanged (reads
-by chiplets that already share the region, and ``IOREAD``), so u is 0. The
+sub-banks in a random permutation. At 1 sub-bank the eight requests of a cycle
+go two to each of the four sub-banks in a random arrangement. The requests are
+lookups that leave their entries unchanged (reads by chiplets that already
+share the region, and ``IOREAD``), so u is 0. The
 testbench run ``+test=workload`` prints ``FIGURE lookups_per_kcycle`` over
 its steady window and ``FIGURE subbanks``, and fails if a row is written. The
 target is 950 per sub-bank, which is 7,600 for the block at 2 sub-banks and
