@@ -56,6 +56,8 @@ step layout_bank make LEVEL=jdir_bank THREADS="$THREADS" final views
   step signoff_bank verdict PASS signoff/jdir_bank.toml -j 6
   step signoff_bank_shift verdict PARTIAL signoff/jdir_bank_shift.toml --only power,ir -j 2 \
     --out "$OUT/jdir_bank_shift"
+  step partition_power python3 tests/check_partition_power.py --report "$OUT/jdir_bank_shift/report.json"
+  step selftest_partition_power bash tests/check_partition_power.selftest.sh "$OUT/jdir_bank_shift/report.json"
 ) &
 step layout_top make LEVEL=jdir_top THREADS="$THREADS" final
 wait
