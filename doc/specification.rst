@@ -323,9 +323,12 @@ Each half takes one acknowledgment a cycle, whatever the egress ports do,
 because a chiplet may hold an ``INVALIDATE`` in its buffer until its
 ``ACK`` has gone out. When the last acknowledgment of a grant arrives, its
 record is read into a queue of four completed grants ahead of the egress
-arbitration. If that queue is full, the grant waits in its entry with a
-waiting flag, and waiting grants are read in round-robin order as the queue
-drains. A grant for a chiplet that does not free its buffer therefore holds
+arbitration. If that queue is full, or another grant of the half waits,
+the grant waits in its entry with a waiting flag. While the queue has room,
+one waiting grant a cycle is read: the lowest waiting index of the half
+(outstanding index bits 6:1) above the one read last from the waiting
+grants, else the lowest waiting index. After ``rst_n`` the first is the
+lowest. A grant for a chiplet that does not free its buffer therefore holds
 up later grants of its half, but never an acknowledgment.
 
 4.5 Request crossbar

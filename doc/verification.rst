@@ -103,6 +103,7 @@ In-flight table                         In the in-flight test of the collisions 
 Latency                                 In the latency tests, a request sampled at edge t is answered at edge t + 9, or its first ``INVALIDATE`` leaves at t + 9 (section 3.6). This includes a line miss with a free way that is decided while every in-flight entry is in use.
 Credits                                 A partner never holds more than 8 request or 4 acknowledgment credits, never gets a flit without an egress credit, and never gives more than 15.
 Acknowledgment credits                  In every run, each acknowledgment-class flit gets its credit back within 64 cycles of the edge at which the block samples it, in the order sent.
+Grant readout order                     In the readout test of the ``credits`` run, the grants of each half of the outstanding table leave on the writer's channel in the order of the specification, section 4.4. The four that complete first leave in that order, the others by local index (outstanding index bits 6:1), starting above the one read last and wrapping to the lowest.
 Reset                                   From the fifth cycle of ``rst_n`` low until the first credit after the sweep, no flit and no credit leave the block. The first credit comes 256 to 320 cycles after ``rst_n`` rises.
 Configuration                           Register reads return the values of section 5.1. Counters must lie in the range that the test sets, and ``PROTOCOL_ERRORS`` equals the bad flits sent since the last clear.
 Pass-through                            ``pt_out`` equals ``pt_in`` of the previous cycle in the functional mode.
@@ -322,7 +323,7 @@ exact checks and latency checks.
        classes, counted and cleared, then 65,600 bad flits, after which
        ``PROTOCOL_ERRORS`` must read 0xFFFF.
 
-       Last, two tests of acknowledgments behind full egress buffers, each
+       Then two tests of acknowledgments behind full egress buffers, each
        after ``rst_n``. Chiplets 0 to 2 own 24 regions. Chiplet 5 fills its
        egress buffer and withholds it for 420 cycles, in which it writes 12
        of the regions and chiplets 6 and 7 then write the other 12, so the
@@ -335,6 +336,21 @@ exact checks and latency checks.
        chiplets' 35 lines while they write its 31, one request every two
        cycles on each side. Every request must be answered within 2,000
        cycles, or the run reports the number left and ends.
+
+       Last, after ``rst_n``, the order in which waiting grants leave the
+       outstanding table. Chiplets 0 to 6 own 56 regions, each in a set of
+       its own. In each of two batches chiplet 7 fills its egress buffer and
+       withholds it, then writes regions of the others, one every four
+       cycles, so that no two acknowledgments of one half of the table are
+       sampled in the same cycle. Batch 0 writes three regions in every
+       sub-bank. Batch 1 writes 6, 12, 10 and 6 in sub-banks 0, 2, 4 and 6
+       and three in each odd sub-bank. Once every ``INVALIDATE`` has been
+       acknowledged, chiplet 7 takes flits again. The outstanding index of
+       each grant is read from the tag of its ``INVALIDATE``, and the order
+       of each half is checked (section 1.4), with the pointer carried over
+       from batch 0 to batch 1. Batch 0 ends at local index 50 of half 0, and
+       in batch 1 grants of half 0 wait below 24, between 23 and 50, and
+       above 50. The run fails if the batches no longer reach that case.
    * - ``+test=random +seed=1``
      - 5,000 random requests to 16 lines in 4 regions, with random egress
        buffers (4 to 15), consumption rates and acknowledgment delays. Every
@@ -553,6 +569,25 @@ in the instance that its draw names (sub-bank 0 of ``u_bank0`` and sub-bank
 222: response 16 cycles after the request`` and with ``chiplet 7 got opcode
 1 with tag 220 and no request``, and it passes on the unchanged RTL.
 
+The readout test of the ``credits`` run answers a survivor of the
+sign-off's mutant run on the RTL of commit 6d049ff, mutant 16 of the draw
+over all modules. It inverts bit 23 of the grant of half 0's readout
+arbiter in the term that decides whether local index 35 stands above the
+last grant read. After a waiting grant above index 34 is read, index 35 is
+then read next, and after index 23 it is passed over. A first form of the
+test, with two grants of sub-bank 4 in batch 1, let the mutant survive
+again, because index 35 never waited. With the batches of section 2 the
+``credits`` run catches it in a mutant run on the same draw (30 of 30
+caught, control 20 of 20). It also fails on two copies of the RTL changed by
+hand in half 0 alone, one with mutant 16 and one with bit 23 inverted for
+every local index, so that a read above index 23 leaves the pointer at 23.
+Both copies were built as sign-off builds the testbench, and no other check
+of the run failed. The order of half 0 in batch 1 is given below, first for
+mutant 16 and then for the second copy::
+
+    ERROR: cycle 14222: grant readout, batch 1, half 0: grants left with outstanding indices 0 32 64 96 70 72 74 76 78 80 82 98 100 102 104 106 2 4 6 8 10 34 36 38 40 42 44 46 48 50 52 54 66 68, expected 0 32 64 96 102 104 106 2 4 6 8 10 34 36 38 40 42 44 46 48 50 52 54 66 68 70 72 74 76 78 80 82 98 100
+    ERROR: cycle 14217: grant readout, batch 1, half 0: grants left with outstanding indices 0 32 64 96 48 50 52 54 66 68 70 72 74 76 78 80 82 98 100 102 104 106 2 4 6 8 10 34 36 38 40 42 44 46, expected 0 32 64 96 102 104 106 2 4 6 8 10 34 36 38 40 42 44 46 48 50 52 54 66 68 70 72 74 76 78 80 82 98 100
+
 4.5 Coverage and mutants
 ------------------------
 
@@ -637,11 +672,14 @@ coherence checks but not the exact ones. The walk checks only the property
 of a 3-bit tree that the two regions used last are kept, and only in sets
 139 and 167. The line-set eviction is checked in one line set of each
 sub-bank, and the limits of the in-flight table only with reads that wait
-for acknowledgments. ECC counters are checked against a range, because the
-interface does not say whether a lookup that reads an errored row more than
-once counts it more than once. Only the test of every stored bit checks an
-exact count, where each error is read once by the I/O read and once by the
-rewrite. The random start states of section 4.2 were applied by hand and are
+for acknowledgments. The readout order is judged only for grants to one
+chiplet that have all completed before it takes flits again, so a grant
+that completes while others of its half wait and the queue has room is not
+judged, and the pointer is carried over only once. ECC counters are
+checked against a range, because the interface does not say whether a
+lookup that reads an errored row more than once counts it more than once.
+Only the test of every stored bit checks an exact count, where each error is
+read once by the I/O read and once by the rewrite. The random start states of section 4.2 were applied by hand and are
 not part of the runs.
 
 The group clocks are judged in a simulation without cell delays, so the

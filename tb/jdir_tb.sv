@@ -449,6 +449,7 @@ module jdir_tb;
 
     for (int i = 0; i < PORTS; i++)
       chip[i].clock(cycle, in_reset, rx_credit[i], tx_valid[i] === 1'b1, tx_flit[i]);
+    watch_readout();
 
     // No flit and no credit in reset and during the sweep
     any_output = 0;
@@ -2158,6 +2159,197 @@ module jdir_tb;
       chip[c].ack_delay_max = 0;
   endtask
 
+  // ---------------------------------------------------------------- grant readout order
+  // Outstanding index of each region's INVALIDATE, the sample of its last
+  // ACK, and the grants leaving on the watched port, one list a half
+  localparam int READOUT_WRITER = 7;
+  localparam int READOUT_LOCALS = 1 << (SUBBANK_BITS + INFLIGHT_BITS - 1);
+
+  bit     readout_watch = 1'b0;
+  int     readout_index [bit [37:0]];
+  longint readout_acked [int];
+  int     readout_seen  [2][$];
+
+  function automatic void watch_readout();
+    int c;
+    if (!readout_watch)
+      return;
+    for (int i = 0; i < PORTS; i++) begin
+      if (tx_valid[i] === 1'b1 && tx_flit[i][95:92] == OP_INVALIDATE)
+        readout_index[tx_flit[i][83:46]] = int'(tx_flit[i][91:84]);
+      if (chip[i].out_valid && chip[i].out_flit[95:92] == OP_ACK)
+        readout_acked[int'(chip[i].out_flit[91:84])] = cycle + 1;
+    end
+    c = READOUT_WRITER;
+    if (tx_valid[c] === 1'b1 && tx_flit[c][95:92] == OP_GRANT_EXCLUSIVE && readout_index.exists(tx_flit[c][83:46])) begin
+      int index;
+      index = readout_index[tx_flit[c][83:46]];
+      readout_seen[index % 2].push_back(index);
+    end
+  endfunction
+
+  function automatic string index_list(int indices [$]);
+    string text;
+    text = "";
+    foreach (indices[i])
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", indices[i])};
+    return text;
+  endfunction
+
+  function automatic bit same_list(int a [$], int b [$]);
+    if (a.size() != b.size())
+      return 0;
+    foreach (a[i])
+      if (a[i] != b[i])
+        return 0;
+    return 1;
+  endfunction
+
+  // One batch: chiplet 7 fills and withholds its egress buffer, then writes
+  // the lines, one every four cycles, so that the acknowledgments of a half
+  // arrive in distinct cycles and the four grants queued first are known.
+  // last[h] is the local index (outstanding index bits 6:1) read last from
+  // the waiting grants of half h, or -1 after rst_n. held returns the local
+  // indices that waited in half 0.
+  task automatic readout_batch(int batch, bit [41:0] lines [$], inout int last [2], output int held [$]);
+    localparam int WRITER = READOUT_WRITER;
+    localparam int QUEUED = 4;
+    int     expected [2][$];
+    int     waited;
+    int     received;
+    longint start;
+
+    held.delete();
+    received = chip[WRITER].flits_received;
+    chip[WRITER].hold_egress = 1;
+    for (int i = 0; i < chip[WRITER].egress_size; i++)
+      issue(WRITER, OP_IOREAD, line_of(i % TOTAL_SUBBANKS, 232 + i, 103 + batch, 0));
+    tick(60);
+
+    readout_index.delete();
+    readout_acked.delete();
+    for (int h = 0; h < 2; h++)
+      readout_seen[h].delete();
+    readout_watch = 1;
+    start = cycle + 4;
+    foreach (lines[n])
+      chip[WRITER].push(request_flit(OP_WRITE, 8'h00, lines[n]), start + 4 * n);
+    for (waited = 0; readout_acked.num() < lines.size() && waited < 2000; waited++)
+      @(posedge clk);
+    tick(20);
+    if (readout_index.num() != lines.size() || readout_acked.num() != lines.size()) begin
+      fail($sformatf("grant readout, batch %0d: %0d INVALIDATEs and %0d acknowledged for %0d writes",
+                     batch, readout_index.num(), readout_acked.num(), lines.size()));
+      chip[WRITER].hold_egress = 0;
+      wait_idle();
+      readout_watch = 0;
+      return;
+    end
+    if (chip[WRITER].flits_received - received != chip[WRITER].egress_size)
+      fail($sformatf("grant readout, batch %0d: chiplet %0d received %0d flits while it withheld %0d entries",
+                     batch, WRITER, chip[WRITER].flits_received - received, chip[WRITER].egress_size));
+
+    // Expected order of each half: the first four completed in their order,
+    // then the waiting ones round robin from the last one read
+    for (int h = 0; h < 2; h++) begin
+      int     done    [$];
+      int     waiting [$];
+      longint previous;
+      foreach (readout_index[region])
+        if (readout_index[region] % 2 == h)
+          done.push_back(readout_index[region]);
+      done.sort() with (readout_acked[item]);
+      previous = -1;
+      foreach (done[i]) begin
+        if (readout_acked[done[i]] == previous)
+          fail($sformatf("grant readout, batch %0d: two acknowledgments of half %0d sampled at cycle %0d",
+                         batch, h, previous));
+        previous = readout_acked[done[i]];
+        if (i < QUEUED) begin
+          expected[h].push_back(done[i]);
+        end else begin
+          waiting.push_back(done[i]);
+          if (h == 0)
+            held.push_back(done[i] / 2);
+        end
+      end
+      while (waiting.size() != 0) begin
+        int pick;
+        int best;
+        pick = 0;
+        best = 0;
+        foreach (waiting[i]) begin
+          int key;
+          key = (waiting[i] / 2 > last[h]) ? waiting[i] / 2 : waiting[i] / 2 + READOUT_LOCALS;
+          if (i == 0 || key < best) begin
+            pick = i;
+            best = key;
+          end
+        end
+        expected[h].push_back(waiting[pick]);
+        last[h] = waiting[pick] / 2;
+        waiting.delete(pick);
+      end
+    end
+
+    chip[WRITER].hold_egress = 0;
+    wait_idle();
+    readout_watch = 0;
+
+    for (int h = 0; h < 2; h++) begin
+      $display("NOTE grant readout, batch %0d, half %0d: %s", batch, h, index_list(readout_seen[h]));
+      if (!same_list(readout_seen[h], expected[h]))
+        fail($sformatf("grant readout, batch %0d, half %0d: grants left with outstanding indices %s, expected %s",
+                       batch, h, index_list(readout_seen[h]), index_list(expected[h])));
+    end
+  endtask
+
+  // Chiplets 0 to 6 own one region for each write of chiplet 7, each in a
+  // set of its own. Batch 0 writes three lines in every sub-bank, so the
+  // last grant read in half 0 is one of sub-bank 6, above local index 23.
+  // Batch 1 then has grants of half 0 waiting on both sides of that index,
+  // and between 23 and it (sub-bank 2 from in-flight entry 8, and sub-bank
+  // 4). The counts assume 8 sub-banks, where the run is made.
+  task automatic readout_order();
+    int        counts [2][8] = '{'{3, 3, 3, 3, 3, 3, 3, 3}, '{6, 3, 12, 3, 10, 3, 6, 3}};
+    bit [41:0] lines  [2][$];
+    int        last   [2] = '{-1, -1};
+    int        held   [$];
+    int        pointer;
+    int        set;
+    bit        between;
+    bit        outside;
+
+    apply_reset(16);
+    set = 16;
+    for (int b = 0; b < 2; b++)
+      for (int round = 0; round < 16; round++)
+        for (int s = 0; s < 8; s++)
+          if (round < counts[b][s]) begin
+            lines[b].push_back(line_of(s, set, 101 + b, 0));
+            issue(set % 7, OP_WRITE, lines[b][$]);
+            set++;
+          end
+    wait_idle();
+
+    readout_batch(0, lines[0], last, held);
+    pointer = last[0];
+    readout_batch(1, lines[1], last, held);
+
+    // The batches must reach the case they are made for
+    between = 0;
+    outside = 0;
+    foreach (held[i]) begin
+      if (held[i] > 23 && held[i] < pointer)
+        between = 1;
+      else if (held[i] <= 23 || held[i] > pointer)
+        outside = 1;
+    end
+    if (pointer <= 23 || !between || !outside)
+      fail($sformatf("grant readout: batch 0 ended at local index %0d of half 0, and batch 1 held %s, none between 23 and it or none elsewhere",
+                     pointer, index_list(held)));
+  endtask
+
   task automatic test_credits();
     bit [31:0] data;
 
@@ -2237,6 +2429,9 @@ module jdir_tb;
     // comes first, because the other can hang the block for good.
     acks_past_withheld_egress();
     acks_past_full_egress();
+
+    // Order of waiting grants, two batches in one reset
+    readout_order();
   endtask
 
   // ---------------------------------------------------------------- test register
