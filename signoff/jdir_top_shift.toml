@@ -19,4 +19,4 @@ to_ns    = 14200
 
 [power.macro_mw]
 fakeregfile_128x64 = 0.2
-jdir_bank          = 17.76
+jdir_bank          = 17.75
