@@ -14,9 +14,8 @@ ports, flit formats and registers are those of the Jacobsite-DIR interface,
 and the derivations behind the figures below are in the Jacobsite-DIR
 specification.
 
-Figures measured on a layout are those of run G4, ``make signoff`` on a
-clean clone of commit c035e42, whose layouts and figures are byte for byte
-and figure for figure those of run G2, unless another run is named. The status
+Figures measured on a layout are those of run G5, ``make signoff`` on a
+clean clone of commit 270bcb7, unless another run is named. The status
 table of the Jacobsite-DIR README (section 1) gives the others.
 
 
@@ -164,14 +163,15 @@ following table.
 Level      Path                               Share        Measured
 =========  =================================  ===========  =============================================
 Partition  M6 supply pins to the rails        0.5%         0.248% VDD, 0.243% VSS
-Top grid   Bumps to the partitions' M6        1.9%         2.137% VDD, 2.194% VSS (missed, pending)
-Block      Bumps to the rails                 2.4%         2.385% VDD, 2.437% VSS (sum of the worst)
+Top grid   Bumps to the partitions' M6        1.9%         2.145% VDD, 2.204% VSS (missed, pending)
+Block      Bumps to the rails                 2.4%         2.393% VDD, 2.447% VSS (sum of the worst)
 =========  =================================  ===========  =============================================
 
-The top's sign-off counts each partition at 87.9 mW in the workload (run C3)
-and 17.3 mW in the shift run (run C4), and each register file at 3.0 mW and
-0.2 mW. The block draws 431.8 mW in the workload and 88.5 mW in the
-shift run (run G4). The shares are derived in the Jacobsite-DIR
+The top's sign-off counts each partition at the power of its own sign-off
+of the same layout, 88.26 mW in the workload (its whole run) and 17.75 mW
+in the shift run (its shift run), and each register file at 3.0 mW and
+0.2 mW. The block draws 433.2 mW in the workload (run G5) and 90.9 mW
+in the shift run (run C56). The shares are derived in the Jacobsite-DIR
 specification, section 10.2.
 
 
@@ -205,7 +205,7 @@ glitch, before any mode change (section 5), and ``clk`` must run while
 ``rst_n`` is low (section 6). The port budgets of section 7 count from the mean
 clock arrival at the block's registers, so the chip's registers at the far
 end of a port must be clocked at that arrival. The mean arrival at the
-block's ``clk`` registers is 458.4 ps after the ``clk`` pin at SS.
+block's ``clk`` registers is 474.9 ps after the ``clk`` pin at SS.
 
 4.2 Shift stagger
 -----------------
@@ -230,17 +230,18 @@ Group  Level        Shift clock   Tap                        Derived offset  Sca
 4      ``u_bank3``  ``shift_g4``  4 steps                    1.18, 2.40 ns   ``scan_out[63:52]``
 =====  ===========  ============  =========================  ==============  ================
 
-The least gap between groups is 527.9 ps at SS and 257.1 ps at FF, and
-447.4 ps and 214.4 ps with the 5% OCV derate against it.
+The least gap between groups is 527.1 ps at SS and 256.5 ps at FF, and
+437.5 ps and 213.4 ps with the 5% OCV derate against it.
 
 The scan outputs of group k launch k steps after the group 0 edge, behind
 the partition's own clock tree. A group 4 tail launches about 2.75 ns after
 the group 0 edge at SS, which leaves about 0.1 ns of the output budget for
 the route to the south edge. The chip times every scan output against the
 group 0 clock with the budget of section 7, and sign-off lists the scan
-outputs of groups 1 to 4 as offset from group 0 by the stagger. The least
-output slack in shift mode is +175.6 ps at SS, at ``scan_out[58]`` of
-group 4.
+outputs of groups 1 to 4 as offset from group 0 by the stagger. Their
+output slack in shift mode is positive in run G5; it was +175.6 ps at SS at
+``scan_out[58]`` of group 4 in release 1.0 (run G4), and was not measured
+port by port on G5's layout.
 
 
 5 Modes
@@ -361,7 +362,11 @@ lies outside the block's timing.
 The pass-through ports are the tightest. The output path leaves about
 0.34 ns, less the clock insertion delay, for the 267 um from the center
 flops to the east edge (Jacobsite-DIR specification, section 10.1). The
-least output slack in func mode is +37.6 ps at SS, at ``pt_out[1081]``.
+output slack in func mode is positive in run G5; the least was +37.6 ps at
+SS at ``pt_out[1081]`` in release 1.0 (run G4), and was not measured port by
+port on G5's layout. The ingress flit inputs now feed the sub-bank hash
+ahead of the ingress register, and the least input slack into it is
++7.1 ps at SS (``rx2_flit[64]``, run G5).
 
 
 8 Scan chains
@@ -391,8 +396,8 @@ length returns its input inverted. The chain list written by the layout
 flow's stitch stage records the length and polarity of each chain.
 
 A chain holds at most 1,100 flops and the chains of a group are balanced
-within 5%. The partitions' chains hold 902 or 903 flops and the top's 990
-or 991. The test register's flops are not on
+within 5%. The partitions' chains hold 902 or 903 flops and the top's 1,010
+or 1,011. The test register's flops are not on
 any chain.
 
 
@@ -417,14 +422,14 @@ the chip are these:
   register files are timed by typical-only views.
 - The pass-through outputs, the group 4 scan outputs and the shift stagger
   gaps at FF keep only small margins, and the hold margin of group 4 at SS
-  rests on the fixed placement of the stagger chain.
+  rests on the fixed placement of the stagger chain and on a ``shift_clk``
+  high time of at least 2.4 ns.
 - Global routing of the top ends with overflow that detailed routing clears,
   and the post-route repair's setup margin covers an extraction difference
   that was measured, not bounded.
 
 The partition's whole sign-off ends ``SIGNOFF PASS`` and the top's
-``SIGNOFF OPEN`` on the top grid's IR drop, and its release run fails on
-it (README, section 2).
+``SIGNOFF OPEN`` on the top grid's IR drop (README, section 2).
 
 
 10 Views

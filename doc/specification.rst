@@ -1117,7 +1117,8 @@ The following weaknesses are known from the derivations above and are not
 settled by a run.
 
 - The hold margin of group 4 at SS depends on the fixed, abutted placement of
-  the stagger chain. The derivation of section 6.4 gives 286 ps, and 130 ps
+  the stagger chain and on the chip's ``shift_clk`` high time. At the least
+  high time of 2.4 ns the derivation of section 6.4 gives 186 ps, and 30 ps
   with OCV on the chain and both trees.
 - The SS to FF delay ratio of buffers inside a chain is 2.03 to 2.16, more
   than the 1.8 to 2.0 assumed before this derivation.
@@ -1128,18 +1129,17 @@ settled by a run.
 - The mixed run's u does not count the engine's read cycles (section 10.4).
 
 The following faults and misses are known from runs and stay open. The
-figures of the final layouts are those of run G4 (``make signoff``), whose
-commit and results the README gives; its layouts are byte for byte those
-of run G2.
+figures of the final layouts are those of run G5 (``make signoff``), whose
+commit and results the README gives.
 
-- The top's grid misses its 1.9% share: 2.136% (VDD) and 2.194% (VSS) at
-  the workload's 430.9 mW with ten columns of bumps, the best of three bump
-  plans (runs C50 to C52, section 9.5). Sign-off takes each partition's
-  87.9 mW at the partition's center, and the two center lines are 269.136 um
-  apart, no multiple of the 50 um pitch, so no column of bumps stands over
-  both. The partitions' own grids spread that current in the layout, which
-  the top's analysis does not see. The miss stands in ``signoff/pending``,
-  and the top's whole sign-off ends OPEN on it.
+- The top's grid misses its 1.9% share: 2.145% (VDD) and 2.204% (VSS) at the workload's
+  433.2 mW with ten columns of bumps, the best of three bump plans (runs
+  C50 to C52, section 9.5). Sign-off takes each partition's power of its
+  own whole run, 88.26 mW, at the partition's center, and the two center
+  lines are 269.136 um apart, no multiple of the 50 um pitch, so no column
+  of bumps stands over both. The partitions' own grids spread that current
+  in the layout, which the top's analysis does not see. The miss stands in
+  ``signoff/pending``, and the top's whole sign-off ends OPEN on it.
 - Global routing ends with overflow against the router's reserve at both
   levels, the top's at the egress logic and the pass-through repeaters
   right of the spine's center. The spine's track count leaves out the nets
@@ -1149,11 +1149,29 @@ of run G2.
   pin spread and timing weights moved the overflow but did not remove it
   (record "Runs R8 to R12, T13 to T27, C46 to C52, G1, G2 and K11", section 4).
   Detailed routing ends with no violation.
-- The derated shift stagger keeps about 15 ps over its 200 ps limit at FF
-  (214.4 ps at the least on G4's layout), and group 4's head latch keeps
-  178.4 ps of shift hold at SS.
+- The derated shift stagger keeps about 13 ps over its 200 ps limit at FF
+  (213.4 ps at the least on G5's layout), and group 4's head latch keeps
+  92.7 ps of shift hold at SS with a ``shift_clk`` high time of 2.4 ns. A
+  chip that holds ``shift_clk`` high for less than about 2.3 ns makes group
+  4's chains shift early on slow silicon. The same falling edge closes the
+  budget of the scan inputs of groups 1 to 4 into their head latches, which
+  keep 16.0 ps of shift setup at SS in sign-off and 0.9 ps in flat timing
+  (``scan_in[56]``, run G5), against 120.9 ps in sign-off at half the
+  period (run G4).
+- The top's clock tree for group 0 now ends 16 to 78 ps after the
+  partitions' registers at SS (78.4 ps over all ``clk`` registers, against
+  60.2 ps on G4's layout), and hold repair put 5,596 buffers (3.03% of the
+  top's cell area, 1.58% on G4's), 2,350 of them ahead of the top's
+  response and invalidation buffers, which the partitions feed, and of
+  the ingress flit registers. Both stay inside their limits (120 ps and
+  7%), and the cause was not analysed further. The figures are from the
+  clock check and the cell-share check of layout R15, which is G5's.
+- A grant whose chiplet does not free its egress buffer holds up the later
+  grants of its half of the outstanding table, though never an
+  acknowledgment (section 4.4). The testbench judges the order of waiting
+  grants only when all of a batch completed while the queue was full.
 - Mutants meet their bar at both levels (partition 28 of 30, top 30 of 30,
-  and 20 of 20 control mutants at each, runs M8 and M9). The two partition
+  and 20 of 20 control mutants at each, run G5). The two partition
   survivors change the design only where a line entry would outlive its
   present line, which the invariant of section 5.6 rules out. The
   testbench asserts that invariant through the SRAM models, so they are

@@ -367,7 +367,7 @@ A twelfth run is left free for the counterexamples of the protocol models.
 =========
 
 The figures that the runs print are given in the following table, from the
-run B5 of the run table. The target of at least 950 lookups per 1,000
+top's whole sign-off in run G5 of the run table. The target of at least 950 lookups per 1,000
 cycles in each sub-bank is judged on the workload run.
 
 ==============================  ===========  ================  ===================
@@ -375,9 +375,9 @@ Figure                          Value        Run               Note
 ==============================  ===========  ================  ===================
 ``lookups_per_kcycle``          8000         ``workload``      1000 a sub-bank
 ``subbanks``                    8            ``workload``      ``jdir_pkg::TOTAL_SUBBANKS``
-``lookups_per_kcycle``          1776         ``mixed``
-``rows_written_per_kcycle``     2049         ``mixed``         Model count
-``rows_per_lookup``             1.154        ``mixed``         u of section 3.6
+``lookups_per_kcycle``          1773         ``mixed``
+``rows_written_per_kcycle``     2088         ``mixed``         Model count
+``rows_per_lookup``             1.177        ``mixed``         u of section 3.6
 ==============================  ===========  ================  ===================
 
 Sign-off builds the testbench at the package's ``SUBBANKS`` (2). The other
@@ -390,17 +390,18 @@ for seeds 1 to 4, each given to the simulator and as ``+seed``. Each run
 must end in ``BENCH PASS``, print 4 sub-banks and reach 950 lookups per
 1,000 cycles in each sub-bank, which is ``lookups_per_kcycle`` divided by
 ``subbanks`` as in the sign-off goal. CI and ``make signoff`` both make the
-check. Its figures on the RTL of commit 87483fb are given in the following
-table.
+check. Its figures on the RTL of commit 87483fb, before the crossbar's
+match of section 4.5 of the specification, and in run G5 are given in the
+following table.
 
-====  ======================  ============  ======
-Seed  ``lookups_per_kcycle``  A sub-bank    Result
-====  ======================  ============  ======
-1     3510                    877.5         fail
-2     3456                    864.0         fail
-3     3486                    871.5         fail
-4     3515                    878.8         fail
-====  ======================  ============  ======
+====  ==============================  ==============================
+Seed  Commit 87483fb, a sub-bank      Run G5, a sub-bank
+====  ==============================  ==============================
+1     3510 a kcycle, 877.5, fail      3898 a kcycle, 974.5, pass
+2     3456, 864.0, fail               3884, 971.0, pass
+3     3486, 871.5, fail               3895, 973.8, pass
+4     3515, 878.8, fail               3895, 973.8, pass
+====  ==============================  ==============================
 
 4 Results
 =========
@@ -409,25 +410,24 @@ Seed  ``lookups_per_kcycle``  A sub-bank    Result
 ----------------------
 
 The results on the RTL in the sign-off simulator (Verilator 5.046) are given
-in the following table, from run B7 with the top's sign-off configuration.
-The partition's configuration in run B6 gave the same cycles and results.
-All eleven runs took 13.5 s of simulation together at the top and 10.6 s at
-the partition.
+in the following table, from the top's whole sign-off in run G5. The
+partition's whole run in G5 gave the same cycles and results. The times are
+the simulator's processor time of each run.
 
 =======================================  ========  ======  ======================================
 Run                                      Cycles    Time    Result
 =======================================  ========  ======  ======================================
-``+test=workload``                       3,276     0.5 s   pass, 20,448 exact checks
-``+test=mixed``                          4,167     0.5 s   pass
-``+test=shift``                          2,366     0.4 s   pass
-``+test=resets``                         17,039    1.3 s   pass
-``+test=tap``                            5,148     0.4 s   pass
-``+test=collisions``                     26,078    2.5 s   pass, 1,847 exact and 216 latency checks
-``+test=ecc``                            27,486    2.7 s   pass, 6,623 exact checks
-``+test=credits``                        11,555    1.0 s   pass
-``+test=random +seed=1``                 12,793    1.1 s   pass, 5,000 exact checks
-``+test=random +seed=2 +pool=victim``    16,031    1.6 s   pass
-``+test=random +seed=4 +pool=victim``    16,836    1.5 s   pass
+``+test=workload``                       3,270     0.3 s   pass, 20,448 exact checks
+``+test=mixed``                          4,115     0.4 s   pass
+``+test=shift``                          2,335     0.3 s   pass
+``+test=resets``                         17,159    1.2 s   pass
+``+test=tap``                            4,978     0.3 s   pass
+``+test=collisions``                     26,081    1.5 s   pass, 1,847 exact and 216 latency checks
+``+test=ecc``                            27,486    1.9 s   pass, 6,623 exact checks
+``+test=credits``                        14,270    0.7 s   pass
+``+test=random +seed=1``                 12,589    0.8 s   pass, 5,000 exact checks
+``+test=random +seed=2 +pool=victim``    15,780    1.1 s   pass
+``+test=random +seed=4 +pool=victim``    16,236    1.1 s   pass
 =======================================  ========  ======  ======================================
 
 The test of every stored bit, added to the ``ecc`` run for runs M8 and M9,
