@@ -428,8 +428,8 @@ the chip are these:
   and the post-route repair's setup margin covers an extraction difference
   that was measured, not bounded.
 
-The partition's whole sign-off ends ``SIGNOFF PASS`` and the top's
-``SIGNOFF OPEN`` on the top grid's IR drop (README, section 2).
+The partition's whole sign-off ends ``SIGNOFF PASS``. The top is not signed
+off: the top grid's IR drop stays open (README, section 2).
 
 
 10 Views

@@ -591,16 +591,16 @@ mutant 16 and then for the second copy::
 4.5 Coverage and mutants
 ------------------------
 
-Sign-off measures both only when every run passes. Their results in runs
-B7 and M9 (top) and runs B6 and M8 (partition), on the testbench with the
-macro-model checks of section 1.4 and the test of every stored bit of
-section 2, are given in the following table.
+Sign-off measures both only when every run passes. Their results in the
+whole runs of G5, on the testbench with the macro-model checks of section
+1.4, the test of every stored bit of section 2 and the acknowledgment and
+readout tests of the ``credits`` run, are given in the following table.
 
 =============================  =========================  =========================
 Check                          Top                        Partition
 =============================  =========================  =========================
-Line coverage (bar 90%)        99.4% (1,383 of 1,392)     99.0% (938 of 947)
-Branch coverage (bar 90%)      99.2% (499 of 503)         98.8% (332 of 336)
+Line coverage (bar 90%)        99.4% (1,431 of 1,440)     99.0% (938 of 947)
+Branch coverage (bar 90%)      99.0% (517 of 522)         98.8% (332 of 336)
 Mutants, all modules (bar 26)  30 of 30                   28 of 30
 Mutants, control (bar 14)      20 of 20                   20 of 20
 =============================  =========================  =========================
@@ -611,9 +611,13 @@ rewrites its region as invalid and a line double-error branch of a delete
 (``jdir_lookup_pipe``), and a merge that finds no line entry
 (``jdir_split_merge``). The test of every stored bit now reaches the fifth
 point of run M5, an eviction by the only holder that leaves other lines
-present.
+present. At the top a fifth branch is unreached: an ingress port whose
+refused offer is matched to its destination again keeps that offer
+(``jdir_rx_port``, ``if (!refused)``). Only the configuration unit refuses
+a matched offer, so it needs two configuration packets queued in one port
+while the unit is busy, which no run sends.
 
-The partition's draw in run M8 equals that of runs M5 to M7, and partition
+In release 1.0 the partition's draw in run M8 equaled that of runs M5 to M7, and partition
 mutant 25 is now caught by the ``ecc`` run. The top's draw in run M9 differs
 from that of run M7 in one mutant, because the stagger chain was lengthened
 before it. Top mutant 25 of run M7 (an input of the fourth buffer in the

@@ -148,6 +148,21 @@ G4      c035e42     both       make signoff       0.0       0            +8.1 (F
 V1      c035e42     jdir_bank  release run        +45.8     0            +6.6 (FF)  --        0      --              G4's build: SIGNOFF PASS, 29 passed
 V2      c035e42     jdir_top   release run        0.0       0            +8.1 (FF)  --        0      --              G4's build: SIGNOFF FAIL, 30 passed, failed: ir
 K12     c035e42     both       CI rehearsal       --        --           +178.4     --        --     --              43 pass, 0 fail, 37 min, beside G4 and V2
+R13     87483fb*    jdir_top   final (routed)     -82.1     -15.64       +6.0 (FF)  --        0      98,662, 73.4%   request, grant and accept; hash in stage 2
+R14     87483fb*    jdir_top   detailed route     -113.5    -29.84       +2.1 (FF)  --        --     --              hash in the ingress stage; stopped
+R15     87483fb*    jdir_top   final (routed)     0.0       0            +8.8 (FF)  735       0      96,329, 73.4%   turn port, rotating grant; G5's database
+B8      adb3773*    jdir_top   RTL testbench      --        --           --         --        --     --              11 of 11 runs with the acknowledgment tests
+M10     adb3773*    jdir_top   mutants            --        --           --         --        --     --              29 of 30, control 20 of 20; coverage passes
+W1      d79438a*    jdir_top   workload at 1 sb   --        --           --         --        --     --              971 to 975 a sub-bank, seeds 1 to 4
+C53     efa73f6*    jdir_top   power              --        --           --         --        --     --              partition at its own run's 88.26 mW
+C54     adb3773*    jdir_bank  power, IR (shift)  --        --           --         --        --     --              17.757 mW, 0.039%
+C55     efa73f6*    jdir_top   power (shift)      --        --           --         --        --     --              partition's report named: Liberty alone, not used
+B9      270bcb7*    jdir_top   RTL testbench      --        --           --         --        --     --              11 of 11 runs with the readout order test
+M11     270bcb7*    jdir_top   mutants            --        --           --         --        --     --              30 of 30, control 20 of 20
+G5      270bcb7     both       make signoff       0.0       0            +7.6 (FF)  735       0      96,329, 73.4%   partition PASS; top FAIL on record, open ir
+T32     8a2fa84*    jdir_top   partial sign-off   0.0       0            +7.6 (FF)  --        --     --              record's figures on G5's build; stopped in the audit
+C56     fc4df4a     jdir_top   power, IR (shift)  --        --           --         --        --     --              G5's layout at 17.75 mW: 0.433%, 0.443%
+K13     270bcb7     both       CI rehearsal       --        --           +92.7      --        --     --              44 pass, 0 fail, 41 min, beside G5
 ======  ==========  =========  =================  ========  ===========  =========  ========  =====  ==============  =============================================
 
 Runs T1 and T3 ran on a scratch copy with the top's clock-tree script of
@@ -197,3 +212,15 @@ global routing, where their builds part; T31's final database is G2's byte
 for byte. G4's figures equal G2's in every sign-off figure and own check.
 V1 and V2 ran on G4's build in its clean clone, each into a folder of its
 own.
+
+Runs R13 to K13 are recorded in ``release-1.1.rst``, with the title "Runs R13
+to R15, B8, B9, M10, M11, W1, C53 to C56, G5, T32 and K13". A star marks a working
+tree that held the changes of the commits after the one given: R13 to R15
+ran the top's RTL before its commits (R15's RTL and constraints are those
+of commit 270bcb7, and its final database is G5's byte for byte), B8 and
+M10 the first acknowledgment tests, W1 the crossbar's match, C53 to C55 the
+configuration trials of the partition power, and B9 and M11 the readout
+order test in a second checkout. C56 ran on the working build, whose
+layouts are G5's. K13's hold column gives the head-latch margin at SS, as
+K11 and K12 do. T32 ran in G5's clone with ``runs/signoff.csv`` of commit
+8a2fa84 in place of G5's.
