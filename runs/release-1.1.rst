@@ -23,31 +23,22 @@ release 1.0.
 - At 1 sub-bank a partition each ingress port chose its next destination
   apart from the others, so a sub-bank went without an offer in about one
   cycle in ten, and the full-rate workload reached 864 to 879 lookups per
-  1,000 cycles a sub-bank (W1 on the previous RTL). Commit d79438a matches
+  1,000 cycles a sub-bank (section 3). Commit d79438a matches
   ports to destinations in the crossbar a cycle ahead (section 4.5).
 - The head latches of groups 1 to 4 open on the falling edge of the group 0
   shift clock, and the shift constraints placed that edge at half the
   period, which nothing stated. Commit d1814fd times it at the least
   ``shift_clk`` high time that the block allows, 2.4 ns at the pin.
 
-A model of the port queues and the crossbar, with eight ports, queues of
-eight and the workload's arrangement of two requests to each of four
-sub-banks, gave 884 to 895 lookups per 1,000 cycles a sub-bank for the
-previous choice, close to the testbench's figure, and placed the
-candidates before any RTL was written.
-
-=========================================================  ==========================
-Choice of the next offers                                  Model, a sub-bank
-=========================================================  ==========================
-Each port apart, round robin (release 1.0)                 884 to 895
-Request, grant and accept, one round                       889 to 908
-The same, two rounds                                       998 to 1,000
-Fixed turn port for each sub-bank, then one round          988 to 994
-Turn port, then grant by rotating priority, lowest accept  992 to 996
-=========================================================  ==========================
-
-The last is the one built: it has no pointer state and the shortest path,
-and the testbench measures 971 to 975 (section 3).
+A cycle model of the port queues and the crossbar, written in Python for
+this choice and not kept in the project, took eight ports with queues of
+eight and the workload's two requests to each of four sub-banks. It gave
+884 to 895 lookups per 1,000 cycles a sub-bank for the previous choice,
+close to the testbench's figure, 889 to 908 for one round of request,
+grant and accept, and 988 to 996 when each sub-bank first takes a turn
+port and one round then matches the rest. The form built (section 2) has
+no pointer state and the shortest path, and the testbench measures 971 to
+975 (section 3).
 
 2 Layouts R13 to R15
 ====================
