@@ -239,9 +239,8 @@ the group 0 edge at SS, which leaves about 0.1 ns of the output budget for
 the route to the south edge. The chip times every scan output against the
 group 0 clock with the budget of section 7, and sign-off lists the scan
 outputs of groups 1 to 4 as offset from group 0 by the stagger. Their
-output slack in shift mode is positive in run G5; it was +175.6 ps at SS at
-``scan_out[58]`` of group 4 in release 1.0 (run G4), and was not measured
-port by port on G5's layout.
+least output slack in shift mode is +192.5 ps at SS, at ``scan_out[54]`` of
+group 4 (run G5).
 
 
 5 Modes
@@ -310,8 +309,9 @@ owner qualifies the bus, nor the test register, so the mode is kept. In a
 test mode ``tap_reset`` returns the block to func with arbitrary state, and
 ``rst_n`` must follow.
 
-While ``rst_n`` is low and during the reset sweep of 256 cycles after it,
-no port accepts a flit, sends a flit or returns a credit. Each partner
+From the fourth rising edge of ``clk`` after ``rst_n`` falls, and during
+the reset sweep of 256 cycles after its release, no port accepts a flit,
+sends a flit or returns a credit. Each partner
 resets its channel state from the same ``rst_n`` and must leave reset
 before the sweep can end. The initial credits are given in the following
 table.
@@ -359,14 +359,13 @@ and ``rst_n`` included, is timed as driven by ``BUFx4_ASAP7_75t_R``, and
 every output carries 10 fF. A weaker driver or a heavier load at a port
 lies outside the block's timing.
 
-The pass-through ports are the tightest. The output path leaves about
+The pass-through outputs are the tightest outputs. Their path leaves about
 0.34 ns, less the clock insertion delay, for the 267 um from the center
 flops to the east edge (Jacobsite-DIR specification, section 10.1). The
-output slack in func mode is positive in run G5; the least was +37.6 ps at
-SS at ``pt_out[1081]`` in release 1.0 (run G4), and was not measured port by
-port on G5's layout. The ingress flit inputs now feed the sub-bank hash
-ahead of the ingress register, and the least input slack into it is
-+7.1 ps at SS (``rx2_flit[64]``, run G5).
+least output slack in func mode is +46.2 ps at SS, at ``pt_out[708]``
+(run G5). The ingress flit inputs feed the sub-bank hash ahead of the
+ingress register, and they are the tightest inputs: the least slack from
+an input to a flop is +7.1 ps at SS (``rx2_flit[64]``, run G5).
 
 
 8 Scan chains

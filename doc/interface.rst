@@ -74,8 +74,8 @@ Port                       Dir    Width            Function
 ``cfg_inject_valid``       in     1                Error-injection command valid for one cycle
 ``cfg_inject``             in     5                Error-injection command (section 5.3)
 ``cfg_sweep_done``         out    1                Every sub-bank of the bank has finished its reset sweep
-``cfg_ecc_corrected``      out    SUBBANKS         One single-bit error corrected, a pulse
-``cfg_ecc_uncorrectable``  out    SUBBANKS         One double-bit error detected, a pulse
+``cfg_ecc_corrected``      out    SUBBANKS         A lookup or engine operation read a single-bit error, a pulse
+``cfg_ecc_uncorrectable``  out    SUBBANKS         A lookup or engine operation read a double-bit error, a pulse
 ``scan_in``                in     12               Scan chain inputs
 ``scan_out``               out    12               Scan chain outputs
 =========================  =====  ===============  =====================================================
@@ -379,8 +379,8 @@ Reg      Name                   Access  Contents
 =======  =====================  ======  ========================================================
 0x00     ``ID``                 RO      0x4A444952
 0x01     ``STATUS``             RO      bit 0 reset sweep done, bits 15:8 number of sub-banks
-0x02     ``ECC_CORRECTED``      RW1     lookups that corrected a single-bit error, saturating at 0xFFFF; any write clears
-0x03     ``ECC_UNCORRECTABLE``  RW1     lookups that read a double-bit error, saturating at 0xFFFF; any write clears
+0x02     ``ECC_CORRECTED``      RW1     lookups and engine operations that corrected a single-bit error, saturating at 0xFFFF; any write clears
+0x03     ``ECC_UNCORRECTABLE``  RW1     lookups and engine operations that read a double-bit error, saturating at 0xFFFF; any write clears
 0x04     ``PROTOCOL_ERRORS``    RW1     flits dropped for a bad opcode, saturating at 0xFFFF; any write clears
 0x05     ``INJECT``             RW      bits 2:0 global sub-bank, bit 3 store (0 region, 1 line), bit 4 double error; a write arms one injection; reads back bits 4:0 as last written, and zero above
 0x06     ``SCRATCH``            RW      32 bits, no function
@@ -397,9 +397,10 @@ is written back unchanged when the other way of its row is written. A request
 that misses in a region set, or in the line set of a split region, that holds
 a way with a double error is answered with ``ERROR`` and changes nothing,
 because the lost entry may have been its own. A hit on another way of the set
-is served as usual. Each counter counts one for every lookup that reads at
-least one way with its kind of error, so an entry that is read again before its
-row is rewritten is counted again.
+is served as usual. Each counter counts one for every lookup, and every
+operation of the split/merge engine, that reads at least one way with its kind
+of error, so an entry that is read again before its row is rewritten is
+counted again.
 
 5.3 Error injection
 -------------------

@@ -342,10 +342,7 @@ turn advances every cycle, so every port reaches every sub-bank within 8
 cycles. Each destination still unmatched then grants one of the ports still
 unmatched, the lowest at or above its turn port, and a port with several
 grants takes the lowest destination. A matched offer is accepted unless the
-configuration unit is busy. At 1 sub-bank a partition, ports that chose
-their destinations apart left a sub-bank without an offer in about one
-cycle in ten, which held the full-rate workload below its target
-(section 10.4).
+configuration unit is busy.
 
 
 5 Ordering and the in-flight table
@@ -651,8 +648,9 @@ register. The pass-through bus is opaque to the block, and its owner
 qualifies it.
 
 After release every sub-bank writes all 256 sets of its four SRAMs with zero
-words in 256 cycles, which is the reset sweep. While ``rst_n`` is low and
-during the sweep no port accepts a flit, sends a flit or returns a credit.
+words in 256 cycles, which is the reset sweep. From the fourth rising edge
+of ``clk`` after ``rst_n`` falls, and during the sweep, no port accepts a
+flit, sends a flit or returns a credit.
 When the sweep ends each ingress port returns its initial credits (8 request,
 4 acknowledgment), one pulse a cycle in each class. The first credit pulse
 comes no earlier than 256 and no later than 320 cycles after ``rst_n`` rises.
@@ -858,7 +856,7 @@ The pass-through bus enters on the west edge and leaves on the east edge in
 the spine, each bit at the same height on both edges, so that it runs
 straight through the flops at the center. The route from the core edge to
 the center flops is 267 um (247.5 um on the die of 1.41:1). Section 10.1 gives
-its budget, and the top's sign-off times it on the layout (run G4).
+its budget, and the top's sign-off times it on the layout (run G5).
 
 The flit channels, 1,576 pins, stand on the north edge on every second M7
 track that the supply straps leave free, packed over 252 um at the middle of
@@ -1156,14 +1154,12 @@ commit and results the README gives.
   4's chains shift early on slow silicon. The same falling edge closes the
   budget of the scan inputs of groups 1 to 4 into their head latches, which
   keep 16.0 ps of shift setup at SS in sign-off and 0.9 ps in flat timing
-  (``scan_in[56]``, run G5), against 120.9 ps in sign-off at half the
-  period (run G4).
-- The top's clock tree for group 0 now ends 16 to 78 ps after the
-  partitions' registers at SS (78.4 ps over all ``clk`` registers, against
-  60.2 ps on G4's layout), and hold repair put 5,596 buffers (3.03% of the
-  top's cell area, 1.58% on G4's), 2,350 of them ahead of the top's
-  response and invalidation buffers, which the partitions feed, and of
-  the ingress flit registers. Both stay inside their limits (120 ps and
+  (``scan_in[56]``, run G5).
+- The top's clock tree for group 0 ends 16 to 78 ps after the
+  partitions' registers at SS (78.4 ps over all ``clk`` registers), and
+  hold repair put 5,596 buffers (3.03% of the top's cell area), 2,350 of
+  them ahead of the top's response and invalidation buffers, which the
+  partitions feed, and of the ingress flit registers. Both stay inside their limits (120 ps and
   7%), and the cause was not analysed further. The figures are from the
   clock check and the cell-share check of layout R15, which is G5's.
 - A grant whose chiplet does not free its egress buffer holds up the later
@@ -1179,16 +1175,11 @@ commit and results the README gives.
   delays, so it sees an inverted, stuck or wrongly taken group clock but
   not a short stagger step, which the stagger script measures.
 - The top's ECO repairs setup to 12 ps, since sign-off's extraction reads
-  the long straight port wires later than the router's. Over the setup
-  endpoints within 30 ps of the limit in func mode at SS (lockup latches
-  left out), sign-off's parasitics read slack up to 7.8 ps lower than the
-  router's on G1's layout (``pt_out[1081]``; 6.8 to 7.3 ps on the egress
-  credit ports) and up to 11.0 ps lower on G2's (``pt_out[657]``; G4's
-  layout is G2's), and 1.4 to 1.6 ps higher on average. The 12 ps covers
-  that by 1.0 ps on G2;
-  it is a measured figure, not a bound. The ECO also repairs hold
-  at FF to 6 ps, since flat timing reads the ports' hold lower than the
-  top alone (-0.7 ps on G1's layout before that margin).
+  the long straight port wires later than the router's, and hold at FF to
+  6 ps, since flat timing reads the hold of the partitions' ports lower
+  than the top alone. Neither difference was measured on the delivered
+  layout, and neither margin is a bound; sign-off's slack (section 13) and
+  the flat timing check judge the result.
 - The top's whole sign-off times the partitions by their Liberty views,
   not flat, which the project's flat timing check covers; traces the
   partitions to their pins in LVS and takes the register files as black
